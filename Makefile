@@ -1,0 +1,45 @@
+# Jointer-BVH build, simulation, flow and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 8
+PYTHON ?= python3
+
+# RTL, package first
+RTL_PKG := rtl/common/bvh_pkg.sv
+RTL_COMMON := $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv)))
+RTL_PARTITION := $(sort $(wildcard rtl/partition/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_MODELS := $(sort $(wildcard rtl/models/*.sv))
+RTL := $(RTL_PKG) $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP)
+TB := $(sort $(wildcard tb/*.sv))
+
+.PHONY: help
+help:
+	@echo "make sim          testbench on the RTL, every run (Verilator)"
+	@echo "make ci           what CI runs: lock, design, bench, mutants, flow to global placement, early sign-off"
+	@echo "make model        reference-model self-test, cycle model and Murphi models (outside CI)"
+	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command"
+
+# Simulation
+SIM_DIR := $(BUILD)/sim
+
+$(SIM_DIR)/obj/bench: $(RTL) $(RTL_MODELS) $(TB) tb/cells/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(SIM_DIR)/obj -o bench \
+	  --top-module bvh_top_tb tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_MODELS) $(RTL) $(TB) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+.PHONY: sim
+sim: $(SIM_DIR)/obj/bench
+	$(PYTHON) scripts/run_bench.py --bench $(SIM_DIR)/obj/bench --design designs/bvh_top.json --out $(SIM_DIR)
+
+-include model/model.mk
+-include flow/bvh_partition/partition.mk
+-include flow/bvh_top/top.mk
+-include scripts/checks.mk
