@@ -325,12 +325,12 @@ Scan and test
    * - ``test_mode``
      - in
      - Opens every clock gate and bypasses nothing else. 0 in functional mode.
-   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+   * - ``scan_in[42:0]``, ``scan_out[42:0]``
      - in, out
      - Chain ends
 
 Chain ``4k+c`` (``k`` from 0 to 7, ``c`` from 0 to 3) runs through partition
-``k``. Chains 32 to 34 hold the top level's ``core_clk`` flops and chain 35
+``k``. Chains 32 to 41 hold the top level's ``core_clk`` flops and chain 42
 its ``ctrl_clk`` flops. In functional mode ``scan_out`` carries no defined
 value.
 

@@ -44,7 +44,7 @@ package bvh_pkg;
 
   // Scan chains
   localparam int PARTITION_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 11;
   localparam int SCAN_CHAINS = SEGMENTS * PARTITION_CHAINS + TOP_CHAINS;
 
 endpackage
