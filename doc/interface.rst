@@ -34,12 +34,39 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so they may be asserted and
 released at any time. The minimum assertion is 16 ``core_clk`` cycles for
-``core_rst_n`` and 8 ``ctrl_clk`` cycles for ``ctrl_rst_n``. A port never
-accepts a transfer while the logic behind it is in reset, so a master that
-drives a request in the first cycle after a reset is released simply sees
-its ready held low for a few more cycles. ``s_axis_tready`` rises at most 8
-``core_clk`` cycles after ``core_rst_n`` rises, and the AXI4-Lite ready
-signals at most 4 ``ctrl_clk`` cycles after ``ctrl_rst_n`` rises.
+``core_rst_n`` and 8 ``ctrl_clk`` cycles for ``ctrl_rst_n``.
+
+A reset acts only once it has passed its synchronizer, so the ports keep
+working for a few cycles after a reset pin falls. A transfer that completes
+in those cycles counts as done (an accepted input beat belongs to the packet
+that the open-packet flags track, and an accepted output beat is not sent
+again). We count rising edges of the port's own clock after the pin falls,
+the first edge being edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port signals
+     - Held from edge
+   * - ``core_rst_n``
+     - ``s_axis_tready`` low
+     - 3
+   * - ``core_rst_n``
+     - no new ``m_axis`` beat offered (a beat already offered stays)
+     - 8
+   * - ``ctrl_rst_n``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` low
+     - 3
+
+A port never accepts a transfer while the logic behind it is in reset, so a
+master that drives a request in the first cycle after a reset is released
+simply sees its ready held low for a few more cycles. ``s_axis_tready`` rises
+at most 8 ``core_clk`` cycles after ``core_rst_n`` rises, and the AXI4-Lite
+ready signals at most 4 ``ctrl_clk`` cycles after ``ctrl_rst_n`` rises. An
+ERROR event of a batch that a core reset aborts is lost if it has not reached
+the register block when the reset acts, while ERROR.aborted is always set.
 
 Input stream
 ------------
