@@ -41,7 +41,8 @@ working for a few cycles after a reset pin falls. A transfer that completes
 in those cycles counts as done (an accepted input beat belongs to the packet
 that the open-packet flags track, and an accepted output beat is not sent
 again). We count rising edges of the port's own clock after the pin falls,
-the first edge being edge 1.
+the first edge being edge 1. A signal held from edge N is already low when
+edge N arrives, so no transfer completes at edge N or later.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ for entry in design["bench"]["plusargs"]:
     except subprocess.TimeoutExpired:
         text = "time-out\n"
     (out / f"{name}.log").write_text(text)
-    lines = [line for line in text.splitlines() if line.strip()]
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     last = lines[-1] if lines else ""
     good = last.strip() == "BENCH PASS" and "BENCH FAIL" not in text and "%Error" not in text
     figures = [line for line in lines if line.startswith("FIGURE")]

@@ -1,4 +1,4 @@
-// Testbench model of the tree, the deltas and the box union
+// Testbench register map, random streams and model of the tree
 package bvh_bench_pkg;
 
   import bvh_pkg::*;
@@ -25,212 +25,249 @@ package bvh_bench_pkg;
 
   localparam int BATCH_CYCLE_BOUND = 3000;
 
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
   // Beat that closes an output packet after a core reset
   localparam beat_t CLOSING_BEAT = {192'b0, 14'b0, 1'b1, 1'b0, NULL_REF, NULL_REF, NULL_REF};
 
-  // Binary32 ordering
-  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+  // Random numbers (splitmix64), one object per agent so that the agents do not disturb each other
+  class bench_random;
+    logic [63:0] state;
 
-  function automatic bit is_nan(input logic [31:0] value);
-    /*verilator no_inline_task*/
-    return value[30:23] == 8'hFF && value[22:0] != 23'd0;
-  endfunction
+    function new(input logic [63:0] seed);
+      state = seed;
+    endfunction
 
-  // Maps binary32 onto an unsigned scale in which -0 sorts just below +0
-  function automatic logic [31:0] order_key(input logic [31:0] value);
-    /*verilator no_inline_task*/
-    return value[31] ? ~value : (value | 32'h8000_0000);
-  endfunction
+    function logic [31:0] next();
+      logic [63:0] mixed;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
 
-  function automatic logic [31:0] minimum_number(input logic [31:0] a, input logic [31:0] b);
-    /*verilator no_inline_task*/
-    if (is_nan(a) && is_nan(b)) return QUIET_NAN;
-    if (is_nan(a)) return b;
-    if (is_nan(b)) return a;
-    return (order_key(a) <= order_key(b)) ? a : b;
-  endfunction
+    function int below(input int limit);
+      if (limit <= 1) return 0;
+      return int'(next() % 32'(limit));
+    endfunction
 
-  function automatic logic [31:0] maximum_number(input logic [31:0] a, input logic [31:0] b);
-    /*verilator no_inline_task*/
-    if (is_nan(a) && is_nan(b)) return QUIET_NAN;
-    if (is_nan(a)) return b;
-    if (is_nan(b)) return a;
-    return (order_key(a) >= order_key(b)) ? a : b;
-  endfunction
+    function int range(input int low, input int high);
+      return low + below(high - low + 1);
+    endfunction
 
-  function automatic box_t box_union(input box_t a, input box_t b);
-    /*verilator no_inline_task*/
-    box_t result;
-    for (int axis = 0; axis < 3; axis++) begin
-      result[32 * axis +: 32] = minimum_number(a[32 * axis +: 32], b[32 * axis +: 32]);
-      result[96 + 32 * axis +: 32] = maximum_number(a[96 + 32 * axis +: 32], b[96 + 32 * axis +: 32]);
-    end
-    return result;
-  endfunction
+    function bit chance(input int percent);
+      if (percent >= 100) return 1'b1;
+      if (percent <= 0) return 1'b0;
+      return below(100) < percent;
+    endfunction
+  endclass
 
-  // Delta between leaf i and leaf i+1 of the augmented keys
-  function automatic int delta(input logic [31:0] left_key, input logic [31:0] right_key, input int left_index);
-    /*verilator no_inline_task*/
-    logic [10:0] left_position;
-    logic [10:0] right_position;
-    logic [42:0] difference;
-    left_position = 11'(left_index);
-    right_position = 11'(left_index + 1);
-    difference = {left_key, left_position} ^ {right_key, right_position};
-    for (int bit_index = 42; bit_index >= 0; bit_index--) begin
-      if (difference[bit_index]) return 43 - bit_index;
-    end
-    return 44;
-  endfunction
+  // Model of the tree, the deltas and the box union. We keep these as static
+  // methods, which Verilator compiles once. Module functions are copied into
+  // every call site, and the no_inline_task pragma that stops this breaks the
+  // C++ build once the output is split into several files.
+  class bench_model;
 
-  function automatic int owner(input int index);
-    /*verilator no_inline_task*/
-    return index / LEAVES;
-  endfunction
+    // Binary32 ordering
+    static function bit is_nan(input logic [31:0] value);
+      return value[30:23] == 8'hFF && value[22:0] != 23'd0;
+    endfunction
 
-  function automatic beat_t input_beat(input logic [31:0] key, input logic [31:0] identifier, input box_t box);
-    /*verilator no_inline_task*/
-    return {box, identifier, key};
-  endfunction
+    // Maps binary32 onto an unsigned scale in which -0 sorts just below +0
+    static function logic [31:0] order_key(input logic [31:0] value);
+      return value[31] ? ~value : (value | 32'h8000_0000);
+    endfunction
 
-  function automatic beat_t node_beat(input int index, input logic [15:0] left, input logic [15:0] right,
-                                      input bit root, input box_t box);
-    /*verilator no_inline_task*/
-    return {box, 14'b0, 1'b0, root, right, left, 16'(index)};
-  endfunction
+    static function logic [31:0] minimum_number(input logic [31:0] a, input logic [31:0] b);
+      if (is_nan(a) && is_nan(b)) return QUIET_NAN;
+      if (is_nan(a)) return b;
+      if (is_nan(b)) return a;
+      return (order_key(a) <= order_key(b)) ? a : b;
+    endfunction
 
-  // Builds the node set of a batch by climbing every leaf in turn. Each node
-  // lands at nodes[p], so the set does not depend on the order of the climb.
-  // crossings counts the most segment changes on a path from a leaf to the root.
-  function automatic void build_tree(
-    input int count,
-    ref logic [31:0] keys [MAX_BATCH],
-    ref box_t boxes [MAX_BATCH],
-    ref beat_t nodes [MAX_BATCH],
-    output logic [15:0] root_reference,
-    output int crossings,
-    output string problem
-  );
-    /*verilator no_inline_task*/
-    int deltas [MAX_BATCH + 1];
-    bit parked [MAX_BATCH];
-    bit parked_from_left [MAX_BATCH];
-    logic [15:0] parked_reference [MAX_BATCH];
-    box_t parked_box [MAX_BATCH];
-    int parked_far_end [MAX_BATCH];
-    int parked_crossings [MAX_BATCH];
-    bit emitted [MAX_BATCH];
-    int roots;
+    static function logic [31:0] maximum_number(input logic [31:0] a, input logic [31:0] b);
+      if (is_nan(a) && is_nan(b)) return QUIET_NAN;
+      if (is_nan(a)) return b;
+      if (is_nan(b)) return a;
+      return (order_key(a) >= order_key(b)) ? a : b;
+    endfunction
 
-    problem = "";
-    crossings = 0;
-    root_reference = NULL_REF;
-    roots = 0;
-
-    if (count < 1 || count > MAX_BATCH) begin
-      problem = $sformatf("batch of %0d leaves", count);
-      return;
-    end
-
-    if (count == 1) begin
-      nodes[0] = node_beat(0, LEAF_FLAG, NULL_REF, 1'b1, boxes[0]);
-      root_reference = LEAF_FLAG;
-      return;
-    end
-
-    for (int index = 0; index < count - 1; index++) begin
-      deltas[index] = delta(keys[index], keys[index + 1], index);
-      parked[index] = 1'b0;
-      emitted[index] = 1'b0;
-    end
-
-    for (int leaf = 0; leaf < count; leaf++) begin
-      int left_end;
-      int right_end;
-      int position;
-      int climbed;
-      logic [15:0] reference;
-      box_t box;
-
-      left_end = leaf;
-      right_end = leaf;
-      position = leaf;
-      climbed = 0;
-      reference = LEAF_FLAG | 16'(leaf);
-      box = boxes[leaf];
-
-      while (1) begin
-        int outer_left;
-        int outer_right;
-        int parent;
-        int step;
-        bit from_left;
-        int new_left;
-        int new_right;
-        logic [15:0] left_reference;
-        logic [15:0] right_reference;
-        bit root;
-
-        outer_left = ((left_end > 0) ? deltas[left_end - 1] : 0);
-        outer_right = ((right_end < count - 1) ? deltas[right_end] : 0);
-        if (outer_left == 0 && outer_right == 0) begin
-          root_reference = reference;
-          crossings = climbed;
-          roots++;
-          break;
-        end
-
-        // A tie goes to l-1
-        from_left = outer_right > outer_left;
-        parent = from_left ? right_end : left_end - 1;
-        step = climbed + ((owner(position) != owner(parent)) ? 1 : 0);
-
-        if (!parked[parent]) begin
-          if (emitted[parent]) problem = $sformatf("node %0d reached a third time", parent);
-          parked[parent] = 1'b1;
-          parked_from_left[parent] = from_left;
-          parked_reference[parent] = reference;
-          parked_box[parent] = box;
-          parked_far_end[parent] = from_left ? left_end : right_end;
-          parked_crossings[parent] = step;
-          break;
-        end
-
-        if (parked_from_left[parent] == from_left) begin
-          problem = $sformatf("node %0d got two children from one side", parent);
-          return;
-        end
-
-        if (from_left) begin
-          left_reference = reference;
-          right_reference = parked_reference[parent];
-          new_left = left_end;
-          new_right = parked_far_end[parent];
-        end else begin
-          left_reference = parked_reference[parent];
-          right_reference = reference;
-          new_left = parked_far_end[parent];
-          new_right = right_end;
-        end
-
-        box = box_union(from_left ? box : parked_box[parent], from_left ? parked_box[parent] : box);
-        root = new_left == 0 && new_right == count - 1;
-        nodes[parent] = node_beat(parent, left_reference, right_reference, root, box);
-        parked[parent] = 1'b0;
-        emitted[parent] = 1'b1;
-
-        climbed = (step > parked_crossings[parent]) ? step : parked_crossings[parent];
-        position = parent;
-        reference = 16'(parent);
-        left_end = new_left;
-        right_end = new_right;
+    static function box_t box_union(input box_t a, input box_t b);
+      box_t result;
+      for (int axis = 0; axis < 3; axis++) begin
+        result[32 * axis +: 32] = minimum_number(a[32 * axis +: 32], b[32 * axis +: 32]);
+        result[96 + 32 * axis +: 32] = maximum_number(a[96 + 32 * axis +: 32], b[96 + 32 * axis +: 32]);
       end
-    end
+      return result;
+    endfunction
 
-    for (int index = 0; index < count - 1; index++) begin
-      if (!emitted[index] && problem == "") problem = $sformatf("node %0d never completed", index);
-    end
-    if (roots != 1 && problem == "") problem = $sformatf("%0d roots", roots);
-  endfunction
+    // Delta between leaf i and leaf i+1 of the augmented keys
+    static function int delta(input logic [31:0] left_key, input logic [31:0] right_key, input int left_index);
+      logic [10:0] left_position;
+      logic [10:0] right_position;
+      logic [42:0] difference;
+      left_position = 11'(left_index);
+      right_position = 11'(left_index + 1);
+      difference = {left_key, left_position} ^ {right_key, right_position};
+      for (int bit_index = 42; bit_index >= 0; bit_index--) begin
+        if (difference[bit_index]) return 43 - bit_index;
+      end
+      return 44;
+    endfunction
+
+    static function int owner(input int index);
+      return index / LEAVES;
+    endfunction
+
+    static function beat_t input_beat(input logic [31:0] key, input logic [31:0] identifier, input box_t box);
+      return {box, identifier, key};
+    endfunction
+
+    static function beat_t node_beat(input int index, input logic [15:0] left, input logic [15:0] right,
+                                     input bit root, input box_t box);
+      return {box, 14'b0, 1'b0, root, right, left, 16'(index)};
+    endfunction
+
+    static function string describe(input beat_t beat);
+      return $sformatf("node %h left %h right %h root %b aborted %b zero %h box %h",
+                       beat[15:0], beat[31:16], beat[47:32], beat[48], beat[49], beat[63:50], beat[255:64]);
+    endfunction
+
+    // Builds the node set of a batch by climbing every leaf in turn. Each node
+    // lands at nodes[p], so the set does not depend on the order of the climb.
+    // crossings counts the most segment changes on a path from a leaf to the root.
+    static function void build_tree(
+      input int count,
+      ref logic [31:0] keys [MAX_BATCH],
+      ref box_t boxes [MAX_BATCH],
+      ref beat_t nodes [MAX_BATCH],
+      output logic [15:0] root_reference,
+      output int crossings,
+      output string problem
+    );
+      int deltas [MAX_BATCH + 1];
+      bit parked [MAX_BATCH];
+      bit parked_from_left [MAX_BATCH];
+      logic [15:0] parked_reference [MAX_BATCH];
+      box_t parked_box [MAX_BATCH];
+      int parked_far_end [MAX_BATCH];
+      int parked_crossings [MAX_BATCH];
+      bit emitted [MAX_BATCH];
+      int roots;
+
+      problem = "";
+      crossings = 0;
+      root_reference = NULL_REF;
+      roots = 0;
+
+      if (count < 1 || count > MAX_BATCH) begin
+        problem = $sformatf("batch of %0d leaves", count);
+        return;
+      end
+
+      if (count == 1) begin
+        nodes[0] = node_beat(0, LEAF_FLAG, NULL_REF, 1'b1, boxes[0]);
+        root_reference = LEAF_FLAG;
+        return;
+      end
+
+      for (int index = 0; index < count - 1; index++) begin
+        deltas[index] = delta(keys[index], keys[index + 1], index);
+        parked[index] = 1'b0;
+        emitted[index] = 1'b0;
+      end
+
+      for (int leaf = 0; leaf < count; leaf++) begin
+        int left_end;
+        int right_end;
+        int position;
+        int climbed;
+        logic [15:0] reference;
+        box_t box;
+
+        left_end = leaf;
+        right_end = leaf;
+        position = leaf;
+        climbed = 0;
+        reference = LEAF_FLAG | 16'(leaf);
+        box = boxes[leaf];
+
+        while (1) begin
+          int outer_left;
+          int outer_right;
+          int parent;
+          int step;
+          bit from_left;
+          int new_left;
+          int new_right;
+          logic [15:0] left_reference;
+          logic [15:0] right_reference;
+          bit root;
+
+          outer_left = ((left_end > 0) ? deltas[left_end - 1] : 0);
+          outer_right = ((right_end < count - 1) ? deltas[right_end] : 0);
+          if (outer_left == 0 && outer_right == 0) begin
+            root_reference = reference;
+            crossings = climbed;
+            roots++;
+            break;
+          end
+
+          // A tie goes to l-1
+          from_left = outer_right > outer_left;
+          parent = from_left ? right_end : left_end - 1;
+          step = climbed + ((owner(position) != owner(parent)) ? 1 : 0);
+
+          if (!parked[parent]) begin
+            if (emitted[parent]) problem = $sformatf("node %0d reached a third time", parent);
+            parked[parent] = 1'b1;
+            parked_from_left[parent] = from_left;
+            parked_reference[parent] = reference;
+            parked_box[parent] = box;
+            parked_far_end[parent] = from_left ? left_end : right_end;
+            parked_crossings[parent] = step;
+            break;
+          end
+
+          if (parked_from_left[parent] == from_left) begin
+            problem = $sformatf("node %0d got two children from one side", parent);
+            return;
+          end
+
+          if (from_left) begin
+            left_reference = reference;
+            right_reference = parked_reference[parent];
+            new_left = left_end;
+            new_right = parked_far_end[parent];
+          end else begin
+            left_reference = parked_reference[parent];
+            right_reference = reference;
+            new_left = parked_far_end[parent];
+            new_right = right_end;
+          end
+
+          box = box_union(from_left ? box : parked_box[parent], from_left ? parked_box[parent] : box);
+          root = new_left == 0 && new_right == count - 1;
+          nodes[parent] = node_beat(parent, left_reference, right_reference, root, box);
+          parked[parent] = 1'b0;
+          emitted[parent] = 1'b1;
+
+          climbed = (step > parked_crossings[parent]) ? step : parked_crossings[parent];
+          position = parent;
+          reference = 16'(parent);
+          left_end = new_left;
+          right_end = new_right;
+        end
+      end
+
+      for (int index = 0; index < count - 1; index++) begin
+        if (!emitted[index] && problem == "") problem = $sformatf("node %0d never completed", index);
+      end
+      if (roots != 1 && problem == "") problem = $sformatf("%0d roots", roots);
+    endfunction
+
+  endclass
 
 endpackage

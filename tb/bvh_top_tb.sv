@@ -140,42 +140,11 @@ module bvh_top_tb;
     end
   end
 
-  // Random numbers (splitmix64), one stream per agent so that the agents do not disturb each other.
-  // Pure functions carry no_inline_task, because Verilator otherwise copies them
-  // into every call site and the bench takes minutes to compile.
-  logic [63:0] test_random = 64'h0;
-  logic [63:0] source_random = 64'h0;
-  logic [63:0] sink_random = 64'h0;
-  logic [63:0] master_random = 64'h0;
-
-  function automatic logic [31:0] next_random(ref logic [63:0] state);
-    /*verilator no_inline_task*/
-    logic [63:0] mixed;
-    state = state + 64'h9E37_79B9_7F4A_7C15;
-    mixed = state;
-    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
-    mixed = mixed ^ (mixed >> 31);
-    return mixed[63:32];
-  endfunction
-
-  function automatic int random_below(ref logic [63:0] state, input int limit);
-    /*verilator no_inline_task*/
-    if (limit <= 1) return 0;
-    return int'(next_random(state) % 32'(limit));
-  endfunction
-
-  function automatic int random_range(ref logic [63:0] state, input int low, input int high);
-    /*verilator no_inline_task*/
-    return low + random_below(state, high - low + 1);
-  endfunction
-
-  function automatic bit chance(ref logic [63:0] state, input int percent);
-    /*verilator no_inline_task*/
-    if (percent >= 100) return 1'b1;
-    if (percent <= 0) return 1'b0;
-    return random_below(state, 100) < percent;
-  endfunction
+  // Random numbers, one stream per agent
+  bench_random test_random;
+  bench_random source_random;
+  bench_random sink_random;
+  bench_random master_random;
 
   // Packets and expected node sets
 
@@ -198,7 +167,7 @@ module bvh_top_tb;
   int next_crossings = 0;
 
   function automatic beat_t packet_beat(input int index);
-    return input_beat(packet_keys[index], packet_identifiers[index], packet_boxes[index]);
+    return bench_model::input_beat(packet_keys[index], packet_identifiers[index], packet_boxes[index]);
   endfunction
 
   function automatic void prepare_expected();
@@ -210,7 +179,7 @@ module bvh_top_tb;
       model_boxes[index] = packet_boxes[index];
       if (index > 0 && packet_keys[index] < packet_keys[index - 1]) next_sorted = 1'b0;
     end
-    build_tree(next_count, model_keys, model_boxes, next_nodes, next_root, next_crossings, problem);
+    bench_model::build_tree(next_count, model_keys, model_boxes, next_nodes, next_root, next_crossings, problem);
     if (problem != "") fail($sformatf("bench model: %s", problem));
     next_prepared = 1'b1;
   endfunction
@@ -225,10 +194,10 @@ module bvh_top_tb;
 
   function automatic logic [31:0] random_coordinate(input int special_percent);
     logic [31:0] value;
-    if (chance(test_random, special_percent)) return special_values[random_below(test_random, 16)];
-    value = next_random(test_random);
-    if (chance(test_random, 10)) return value;
-    value[30:23] = 8'(random_range(test_random, 100, 150));
+    if (test_random.chance(special_percent)) return special_values[test_random.below(16)];
+    value = test_random.next();
+    if (test_random.chance(10)) return value;
+    value[30:23] = 8'(test_random.range(100, 150));
     return value;
   endfunction
 
@@ -237,7 +206,7 @@ module bvh_top_tb;
       for (int word = 0; word < 6; word++) begin
         packet_boxes[index][32 * word +: 32] = random_coordinate(special_percent);
       end
-      packet_identifiers[index] = next_random(test_random);
+      packet_identifiers[index] = test_random.next();
     end
   endfunction
 
@@ -245,14 +214,14 @@ module bvh_top_tb;
   function automatic void make_random_keys(input int length);
     logic [31:0] keys [$];
     packet_length = length;
-    for (int index = 0; index < length; index++) keys.push_back(next_random(test_random));
+    for (int index = 0; index < length; index++) keys.push_back(test_random.next());
     keys.sort();
     for (int index = 0; index < length; index++) packet_keys[index] = keys[index];
   endfunction
 
   function automatic void make_equal_keys(input int length);
     logic [31:0] key;
-    key = next_random(test_random);
+    key = test_random.next();
     packet_length = length;
     for (int index = 0; index < length; index++) packet_keys[index] = key;
   endfunction
@@ -263,11 +232,11 @@ module bvh_top_tb;
     int run;
     int index;
     packet_length = length;
-    for (int value = 0; value < values; value++) pool.push_back(next_random(test_random));
+    for (int value = 0; value < values; value++) pool.push_back(test_random.next());
     pool.sort();
     index = 0;
     for (int value = 0; value < values && index < length; value++) begin
-      run = (value == values - 1) ? length - index : random_range(test_random, 1, 2 * length / values);
+      run = (value == values - 1) ? length - index : test_random.range(1, 2 * length / values);
       for (int step = 0; step < run && index < length; step++) begin
         packet_keys[index] = pool[value];
         index++;
@@ -285,26 +254,26 @@ module bvh_top_tb;
   function automatic void make_boundary_keys();
     logic [31:0] key;
     packet_length = MAX_BATCH;
-    key = next_random(test_random) & 32'h000F_FFFF;
+    key = test_random.next() & 32'h000F_FFFF;
     for (int index = 0; index < MAX_BATCH; index++) begin
       int position;
       position = index % LEAVES;
       if (position == LEAVES - 1 && index + 1 < MAX_BATCH) begin
-        key = (((key >> 28) + 32'd1) << 28) | (next_random(test_random) & 32'h07E0_0000) | (next_random(test_random) & 32'h000F_FFFF);
+        key = (((key >> 28) + 32'd1) << 28) | (test_random.next() & 32'h07E0_0000) | (test_random.next() & 32'h000F_FFFF);
       end else if (position == 0 && index >= LEAVES) begin
-        key = (key & 32'hFFE0_0000) | 32'h0010_0000 | (next_random(test_random) & 32'h000F_FFFF);
+        key = (key & 32'hFFE0_0000) | 32'h0010_0000 | (test_random.next() & 32'h000F_FFFF);
       end else if (position == 1 && index > LEAVES) begin
-        key = (key & 32'hF000_0000) | 32'h0800_0000 | (next_random(test_random) & 32'h00FF_FFFF);
+        key = (key & 32'hF000_0000) | 32'h0800_0000 | (test_random.next() & 32'h00FF_FFFF);
       end else if (index > 0) begin
-        key = key + (next_random(test_random) & 32'h0001_FFFF);
+        key = key + (test_random.next() & 32'h0001_FFFF);
       end
       packet_keys[index] = key;
     end
     for (int boundary = LEAVES; boundary < MAX_BATCH; boundary += LEAVES) begin
       int left_delta;
       int right_delta;
-      left_delta = delta(packet_keys[boundary - 1], packet_keys[boundary], boundary - 1);
-      right_delta = delta(packet_keys[boundary], packet_keys[boundary + 1], boundary);
+      left_delta = bench_model::delta(packet_keys[boundary - 1], packet_keys[boundary], boundary - 1);
+      right_delta = bench_model::delta(packet_keys[boundary], packet_keys[boundary + 1], boundary);
       if (left_delta != 12 || right_delta != 5) begin
         fail($sformatf("bench keys: at boundary %0d d = %0d, %0d instead of 12, 5", boundary, left_delta, right_delta));
       end
@@ -344,6 +313,8 @@ module bvh_top_tb;
   bit batch_aborted = 1'b0;
   bit batch_input_done = 1'b0;
   bit held_pending = 1'b0;
+  bit output_cut = 1'b0;
+  logic [2:0] batch_events = '0;
   bit batch_sorted = 1'b0;
   bit batch_full_rate = 1'b0;
   int batch_count = 0;
@@ -374,9 +345,14 @@ module bvh_top_tb;
   logic [2:0] expected_error = '0;
   logic [2:0] uncertain_error = '0;
 
-  // Resets as the monitor saw them
-  bit previous_core_rst_n = 1'b1;
-  int core_reset_samples = 0;
+  // Resets as the monitor saw them. A sample is taken just before a clock
+  // edge, so the sample for edge k after a pin falls sees k-1 edges passed.
+  localparam int CORE_READY_HELD_EDGE = 3;
+  localparam int CORE_OUTPUT_HELD_EDGE = 8;
+  localparam int CTRL_PORT_HELD_EDGE = 3;
+  int core_reset_edges = 0;
+  int reset_input_beats = 0;
+  int reset_output_beats = 0;
   bit previous_joint = 1'b0;
   bit source_stop = 1'b0;
   bit source_busy = 1'b0;
@@ -410,13 +386,7 @@ module bvh_top_tb;
   bit previous_r_ready = 1'b0;
   logic [31:0] previous_rdata = '0;
   logic [1:0] previous_rresp = '0;
-  int ctrl_reset_samples = 0;
-
-  function automatic string describe(input beat_t beat);
-    /*verilator no_inline_task*/
-    return $sformatf("node %h left %h right %h root %b aborted %b zero %h box %h",
-                     beat[15:0], beat[31:16], beat[47:32], beat[48], beat[49], beat[63:50], beat[255:64]);
-  endfunction
+  int ctrl_reset_edges = 0;
 
   function automatic void start_batch();
     if (batch_active) begin
@@ -432,6 +402,8 @@ module bvh_top_tb;
     batch_aborted = 1'b0;
     batch_input_done = 1'b0;
     held_pending = 1'b0;
+    output_cut = 1'b0;
+    batch_events = '0;
     batch_sorted = next_sorted;
     batch_full_rate = 1'b1;
     batch_count = next_count;
@@ -471,16 +443,16 @@ module bvh_top_tb;
     index = int'(m_axis_tdata[15:0]);
     if (index >= batch_beats_expected) begin
       fail($sformatf("node index %0d out of range for a batch of %0d leaves (%s)", index, batch_count,
-                     describe(m_axis_tdata)));
+                     bench_model::describe(m_axis_tdata)));
       return;
     end
     if (node_seen[index]) begin
-      fail($sformatf("node %0d sent twice (%s)", index, describe(m_axis_tdata)));
+      fail($sformatf("node %0d sent twice (%s)", index, bench_model::describe(m_axis_tdata)));
       return;
     end
     if (m_axis_tdata != batch_nodes[index]) begin
       fail($sformatf("wrong node in a batch of %0d leaves: expected %s, seen %s", batch_count,
-                     describe(batch_nodes[index]), describe(m_axis_tdata)));
+                     bench_model::describe(batch_nodes[index]), bench_model::describe(m_axis_tdata)));
       return;
     end
     node_seen[index] = 1'b1;
@@ -490,15 +462,26 @@ module bvh_top_tb;
     end
   endfunction
 
-  // A core reset alone: the batch is aborted, the beat on m_axis stays, and an open input packet is dropped
-  function automatic void core_reset_started();
+  // A core reset alone acts on the engine and the input first. Beats accepted
+  // before then belong to the packet, so a running batch is aborted and an
+  // open input packet dropped from here. ERROR events of the aborted batch may
+  // be lost on the way to the register block.
+  function automatic void core_reset_acts();
     if (batch_active) begin
       if (!batch_aborted) expected_error |= ERROR_ABORTED;
+      uncertain_error |= batch_events;
       batch_aborted = 1'b1;
-      held_pending = m_axis_tvalid && m_axis_tdata != CLOSING_BEAT;
     end
     if (input_open) dropping = 1'b1;
     results_cleared = 1'b1;
+  endfunction
+
+  // From here on m_axis offers no new beat, and a beat still offered is held until it is taken
+  function automatic void core_reset_cuts_output();
+    if (batch_active && batch_aborted) begin
+      output_cut = 1'b1;
+      held_pending = m_axis_tvalid && m_axis_tdata != CLOSING_BEAT;
+    end
   endfunction
 
   // Both resets: the block and its neighbours start again
@@ -506,6 +489,7 @@ module bvh_top_tb;
     batch_active = 1'b0;
     batch_aborted = 1'b0;
     held_pending = 1'b0;
+    output_cut = 1'b0;
     input_open = 1'b0;
     output_open = 1'b0;
     dropping = 1'b0;
@@ -518,13 +502,18 @@ module bvh_top_tb;
     s_ready_watch = 1'b0;
   endfunction
 
+  function automatic void raise_error(input logic [2:0] event_bits);
+    batch_events |= event_bits & ~expected_error;
+    expected_error |= event_bits;
+  endfunction
+
   function automatic void monitor_input();
     bit accept;
     accept = s_axis_tvalid && s_axis_tready;
 
-    if (!core_rst_n && s_axis_tready) begin
-      fail($sformatf("s_axis_tready high during core reset, %0d core edges after it was asserted (s_axis_tvalid %b)",
-                     core_reset_samples, s_axis_tvalid));
+    if (!core_rst_n && core_reset_edges >= CORE_READY_HELD_EDGE - 1 && s_axis_tready) begin
+      fail($sformatf("s_axis_tready high at core edge %0d after core_rst_n fell, expected low from edge %0d (s_axis_tvalid %b)",
+                     core_reset_edges + 1, CORE_READY_HELD_EDGE, s_axis_tvalid));
     end
 
     if (core_rst_n && batch_active && !batch_aborted && !dropping && input_open && !s_axis_tready) begin
@@ -548,6 +537,7 @@ module bvh_top_tb;
 
     if (!accept) return;
     s_accept_count++;
+    if (!core_rst_n) reset_input_beats++;
 
     if (dropping) begin
       if (s_axis_tlast) begin
@@ -564,7 +554,7 @@ module bvh_top_tb;
       if (s_axis_tlast) batch_input_done = 1'b1;
       else input_open = 1'b1;
     end else begin
-      if (s_axis_tdata[31:0] < previous_key) expected_error |= ERROR_UNSORTED;
+      if (s_axis_tdata[31:0] < previous_key) raise_error(ERROR_UNSORTED);
       previous_key = s_axis_tdata[31:0];
       input_index++;
       if (s_axis_tlast) begin
@@ -573,7 +563,7 @@ module bvh_top_tb;
       end else if (input_index == MAX_BATCH) begin
         batch_input_done = 1'b1;
         dropping = 1'b1;
-        expected_error |= ERROR_OVERSIZE;
+        raise_error(ERROR_OVERSIZE);
       end
     end
 
@@ -590,20 +580,21 @@ module bvh_top_tb;
 
     if (stalled && (!m_axis_tvalid || m_axis_tdata != previous_m_data || m_axis_tlast != previous_m_last)) begin
       fail($sformatf("m_axis beat withdrawn or changed while stalled: was %s, now valid %b %s",
-                     describe(previous_m_data), m_axis_tvalid, describe(m_axis_tdata)));
+                     bench_model::describe(previous_m_data), m_axis_tvalid, bench_model::describe(m_axis_tdata)));
     end
-    if (!previous_core_rst_n && m_axis_tvalid && !stalled) begin
-      fail($sformatf("new m_axis beat offered during core reset, %0d core edges after it was asserted (%s)",
-                     core_reset_samples, describe(m_axis_tdata)));
+    if (!core_rst_n && core_reset_edges >= CORE_OUTPUT_HELD_EDGE - 1 && m_axis_tvalid && !stalled) begin
+      fail($sformatf("new m_axis beat offered at core edge %0d after core_rst_n fell, expected none from edge %0d (%s)",
+                     core_reset_edges + 1, CORE_OUTPUT_HELD_EDGE, bench_model::describe(m_axis_tdata)));
     end
 
     if (batch_active && !m_axis_tready) batch_full_rate = 1'b0;
 
     if (accept) begin
       m_accept_count++;
+      if (!core_rst_n) reset_output_beats++;
       if (!batch_active) begin
-        fail($sformatf("output beat with no batch running (%s)", describe(m_axis_tdata)));
-      end else if (batch_aborted) begin
+        fail($sformatf("output beat with no batch running (%s)", bench_model::describe(m_axis_tdata)));
+      end else if (output_cut) begin
         if (m_axis_tdata == CLOSING_BEAT) begin
           if (!output_open) fail("closing beat sent for an output packet that was not open");
           if (!m_axis_tlast) fail("closing beat without TLAST");
@@ -614,7 +605,7 @@ module bvh_top_tb;
           if (m_axis_tlast) finish_batch();
         end else begin
           fail($sformatf("after a core reset, a beat that is neither the held beat nor the closing beat: %s",
-                         describe(m_axis_tdata)));
+                         bench_model::describe(m_axis_tdata)));
         end
       end else begin
         check_node_beat();
@@ -624,7 +615,7 @@ module bvh_top_tb;
     end
 
     // An aborted batch with nothing left to send is over
-    if (batch_active && batch_aborted && !held_pending && !output_open) finish_batch();
+    if (batch_active && output_cut && !held_pending && !output_open) finish_batch();
 
     previous_m_valid = m_axis_tvalid;
     previous_m_accept = accept;
@@ -644,26 +635,25 @@ module bvh_top_tb;
     ar_handshake = s_axil_arvalid && s_axil_arready;
     r_handshake = s_axil_rvalid && s_axil_rready;
 
-    if (!judging) return;
-
+    // The master is reset by the same pin, so no transfer completes while ctrl_rst_n is low
     if (!ctrl_rst_n) begin
-      ctrl_reset_samples++;
-      if (s_axil_awready || s_axil_wready || s_axil_arready) begin
-        fail($sformatf("AXI4-Lite ready high during ctrl reset, %0d ctrl edges after it was asserted (awready %b wready %b arready %b)",
-                       ctrl_reset_samples - 1, s_axil_awready, s_axil_wready, s_axil_arready));
-      end
-      // Two ctrl edges are allowed for the synchronizer before a response must drop
-      if (ctrl_reset_samples > 2 && (s_axil_bvalid || s_axil_rvalid)) begin
-        fail($sformatf("AXI4-Lite response valid during ctrl reset, %0d ctrl edges after it was asserted (bvalid %b rvalid %b)",
-                       ctrl_reset_samples - 1, s_axil_bvalid, s_axil_rvalid));
+      if (judging && ctrl_reset_edges >= CTRL_PORT_HELD_EDGE - 1 &&
+          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+        fail({$sformatf("AXI4-Lite port active at ctrl edge %0d after ctrl_rst_n fell, expected low from edge %0d",
+                        ctrl_reset_edges + 1, CTRL_PORT_HELD_EDGE),
+              $sformatf(" (awready %b wready %b arready %b bvalid %b rvalid %b)", s_axil_awready, s_axil_wready,
+                        s_axil_arready, s_axil_bvalid, s_axil_rvalid)});
       end
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
       previous_b_valid = 1'b0;
       previous_r_valid = 1'b0;
+      ctrl_reset_edges++;
       return;
     end
-    ctrl_reset_samples = 0;
+    ctrl_reset_edges = 0;
+
+    if (!judging) return;
 
     if (aw_handshake != w_handshake) fail("write address and write data not taken together");
     if (previous_b_valid && !previous_b_ready && (!s_axil_bvalid || s_axil_bresp != previous_bresp)) begin
@@ -715,26 +705,46 @@ module bvh_top_tb;
     previous_rresp = s_axil_rresp;
   endfunction
 
+  // Both resets clear the output register, so a held beat may go, but the
+  // port must still offer nothing new once the reset has reached it
+  function automatic void monitor_joint_reset();
+    bit stalled;
+    stalled = previous_m_valid && !previous_m_accept && m_axis_tdata == previous_m_data &&
+              m_axis_tlast == previous_m_last;
+    if (core_reset_edges >= CORE_READY_HELD_EDGE - 1 && s_axis_tready) begin
+      fail($sformatf("s_axis_tready high at core edge %0d after both resets fell, expected low from edge %0d",
+                     core_reset_edges + 1, CORE_READY_HELD_EDGE));
+    end
+    if (core_reset_edges >= CORE_OUTPUT_HELD_EDGE - 1 && m_axis_tvalid && !stalled) begin
+      fail($sformatf("new m_axis beat offered at core edge %0d after both resets fell, expected none from edge %0d (%s)",
+                     core_reset_edges + 1, CORE_OUTPUT_HELD_EDGE, bench_model::describe(m_axis_tdata)));
+    end
+    joint_reset();
+    previous_m_valid = m_axis_tvalid;
+    previous_m_accept = m_axis_tvalid && m_axis_tready;
+    previous_m_data = m_axis_tdata;
+    previous_m_last = m_axis_tlast;
+  endfunction
+
   always @(core_sample) begin
     bit joint;
     joint = !core_rst_n && !ctrl_rst_n;
     if (judging) begin
       if (joint) begin
-        if (s_axis_tready) fail($sformatf("s_axis_tready high during both resets, %0d core edges after the core reset was asserted",
-                         core_reset_samples));
-        joint_reset();
-        previous_m_valid = 1'b0;
-        previous_m_accept = 1'b0;
+        monitor_joint_reset();
       end else begin
-        if (previous_joint && m_axis_tvalid) fail("m_axis beat still offered after both resets");
-        if (!core_rst_n && previous_core_rst_n) core_reset_started();
+        if (previous_joint) begin
+          if (m_axis_tvalid) fail("m_axis beat still offered after both resets");
+          previous_m_valid = 1'b0;
+        end
+        if (!core_rst_n && core_reset_edges == CORE_READY_HELD_EDGE - 1) core_reset_acts();
+        if (!core_rst_n && core_reset_edges == CORE_OUTPUT_HELD_EDGE - 1) core_reset_cuts_output();
         monitor_input();
         monitor_output();
       end
     end
     previous_joint = joint;
-    previous_core_rst_n = core_rst_n;
-    core_reset_samples = core_rst_n ? 0 : core_reset_samples + 1;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
 
     // The next core edge is a ctrl edge
     if (!ctrl_clk) monitor_register_port();
@@ -764,15 +774,15 @@ module bvh_top_tb;
       index = int'(s_accept_count - base);
       if (source_stop || index >= packet_length) break;
       if (s_axis_tvalid && offered == index) continue;
-      if (chance(source_random, valid_percent)) begin
+      if (source_random.chance(valid_percent)) begin
         s_axis_tdata = packet_beat(index);
         s_axis_tlast = index == packet_length - 1;
         s_axis_tvalid = 1'b1;
         offered = index;
       end else begin
         s_axis_tvalid = 1'b0;
-        s_axis_tdata = {8{next_random(source_random)}};
-        s_axis_tlast = next_random(source_random) > 32'h8000_0000;
+        s_axis_tdata = {8{source_random.next()}};
+        s_axis_tlast = source_random.next() > 32'h8000_0000;
       end
     end
     s_axis_tvalid = 1'b0;
@@ -786,7 +796,7 @@ module bvh_top_tb;
     forever begin
       @(core_drive);
       if (!core_rst_n && !ctrl_rst_n) m_axis_tready = 1'b0;
-      else m_axis_tready = chance(sink_random, sink_ready_percent);
+      else m_axis_tready = sink_random.chance(sink_ready_percent);
     end
   end
 
@@ -868,7 +878,7 @@ module bvh_top_tb;
       end else begin
         s_axil_araddr = read_address;
         s_axil_arvalid = 1'b1;
-        s_axil_rready = chance(master_random, response_ready_percent);
+        s_axil_rready = master_random.chance(response_ready_percent);
         while (1) begin
           @(ctrl_drive);
           if (!ctrl_rst_n) begin
@@ -879,7 +889,7 @@ module bvh_top_tb;
           end
           if (ar_count != ar_base) begin
             s_axil_arvalid = 1'b0;
-            s_axil_araddr = 12'(next_random(master_random));
+            s_axil_araddr = 12'(master_random.next());
           end
           if (r_count != r_base) begin
             read_data = last_rdata;
@@ -887,7 +897,7 @@ module bvh_top_tb;
             s_axil_rready = 1'b0;
             break;
           end
-          s_axil_rready = chance(master_random, response_ready_percent);
+          s_axil_rready = master_random.chance(response_ready_percent);
         end
       end
       if (read_check && read_lost) fail($sformatf("%s: read of %h lost", read_what, read_address));
@@ -923,7 +933,7 @@ module bvh_top_tb;
         s_axil_wdata = write_data;
         s_axil_wstrb = write_strobe;
         s_axil_wvalid = write_delay == 0;
-        s_axil_bready = chance(master_random, response_ready_percent);
+        s_axil_bready = master_random.chance(response_ready_percent);
         while (1) begin
           @(ctrl_drive);
           waited++;
@@ -937,8 +947,8 @@ module bvh_top_tb;
           if (aw_count != aw_base) begin
             s_axil_awvalid = 1'b0;
             s_axil_wvalid = 1'b0;
-            s_axil_awaddr = 12'(next_random(master_random));
-            s_axil_wdata = next_random(master_random);
+            s_axil_awaddr = 12'(master_random.next());
+            s_axil_wdata = master_random.next();
           end else if (waited >= write_delay) begin
             s_axil_wvalid = 1'b1;
           end
@@ -947,7 +957,7 @@ module bvh_top_tb;
             s_axil_bready = 1'b0;
             break;
           end
-          s_axil_bready = chance(master_random, response_ready_percent);
+          s_axil_bready = master_random.chance(response_ready_percent);
         end
         if (!write_lost && write_address[11:2] == CTRL_ADDRESS[11:2] && write_strobe[0] && !write_data[0] &&
             write_response == OKAY) begin
@@ -957,6 +967,7 @@ module bvh_top_tb;
         if (!write_lost && write_address[11:2] == ERROR_ADDRESS[11:2] && write_strobe[0] && write_response == OKAY) begin
           expected_error &= ~write_data[2:0];
           uncertain_error &= ~write_data[2:0];
+          batch_events &= ~write_data[2:0];
         end
       end
       writes_served++;
@@ -1072,6 +1083,14 @@ module bvh_top_tb;
     while ((phase == 0) != (ctrl_clk == 1'b1)) @(core_drive);
   endtask
 
+  // The stream neighbours share both resets, so they drop their side of the streams with the pins
+  function automatic void reset_neighbours();
+    source_stop = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+  endfunction
+
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
   endtask
@@ -1104,6 +1123,7 @@ module bvh_top_tb;
     align_phase(0);
     assert_core_reset();
     assert_ctrl_reset();
+    reset_neighbours();
     ctrl_release = 16 + ctrl_phase + ((skew < 0) ? -2 * skew : 0);
     core_release = 16 + core_phase + ((skew > 0) ? 2 * skew : 0);
     cycle = 0;
@@ -1120,10 +1140,10 @@ module bvh_top_tb;
   task automatic power_on_reset();
     int core_phase;
     int ctrl_phase;
-    wait_cycles(random_below(test_random, 8));
-    core_phase = random_below(test_random, 2);
-    ctrl_phase = random_below(test_random, 2);
-    reset_both(core_phase, ctrl_phase, random_range(test_random, 0, 1));
+    wait_cycles(test_random.below(8));
+    core_phase = test_random.below(2);
+    ctrl_phase = test_random.below(2);
+    reset_both(core_phase, ctrl_phase, test_random.range(0, 1));
     judging = 1'b1;
     response_ready_percent = 100;
     expect_read(ID_ADDRESS, ID_VALUE, OKAY, "ID after reset");
@@ -1246,8 +1266,8 @@ module bvh_top_tb;
       begin
         int levels [6] = '{0, 10, 35, 60, 85, 100};
         while (stalls_running) begin
-          sink_ready_percent = levels[random_below(sink_random, 6)];
-          wait_cycles(random_range(sink_random, 5, 120));
+          sink_ready_percent = levels[sink_random.below(6)];
+          wait_cycles(sink_random.range(5, 120));
         end
         sink_ready_percent = 100;
       end
@@ -1255,16 +1275,16 @@ module bvh_top_tb;
 
     total = 0;
     for (int batch = 0; batch < 10; batch++) begin
-      case (random_below(test_random, 6))
-        0: count = random_range(test_random, 1, 3);
-        1, 2: count = random_range(test_random, 4, 64);
-        3, 4: count = random_range(test_random, 65, 300);
-        default: count = random_range(test_random, 301, 700);
+      case (test_random.below(6))
+        0: count = test_random.range(1, 3);
+        1, 2: count = test_random.range(4, 64);
+        3, 4: count = test_random.range(65, 300);
+        default: count = test_random.range(301, 700);
       endcase
-      if (random_below(test_random, 3) == 0) make_duplicate_keys(count, random_range(test_random, 1, 12));
+      if (test_random.below(3) == 0) make_duplicate_keys(count, test_random.range(1, 12));
       else make_random_keys(count);
       fill_boxes(10);
-      send_batch(random_range(test_random, 30, 100));
+      send_batch(test_random.range(30, 100));
       total += count;
       if (batch % 5 == 4) begin
         wait_idle(6000, "stalled batches");
@@ -1420,7 +1440,7 @@ module bvh_top_tb;
       cycles--;
     end
     release_core_reset();
-    wait_cycles(random_range(test_random, 0, 6));
+    wait_cycles(test_random.range(0, 6));
     sink_ready_percent = 100;
   endtask
 
@@ -1431,23 +1451,23 @@ module bvh_top_tb;
     set_enable(1'b1);
 
     // In mid-input, with the output packet open and a beat held
-    make_random_keys(random_range(test_random, 700, 1200));
+    make_random_keys(test_random.range(700, 1200));
     fill_boxes(2);
     prepare_expected();
     taken = s_accept_count;
     fork
       send_packet(100);
     join_none
-    point = random_range(test_random, 200, 600);
+    point = test_random.range(200, 600);
     wait_accepted(taken + point, 3000, "batch before a core reset");
-    core_reset_with_held_beat(16 + random_below(test_random, 3), 0, 1'b1);
+    core_reset_with_held_beat(16 + test_random.below(3), 0, 1'b1);
     wait_idle(3000, "batch aborted in mid-input");
     check_error("core reset in mid-input");
     check_results("core reset in mid-input");
     check_status(32'd0, "STATUS after the aborted batch");
     clear_error();
 
-    make_random_keys(random_range(test_random, 100, 400));
+    make_random_keys(test_random.range(100, 400));
     fill_boxes(5);
     send_batch(100);
     wait_idle(3000, "batch after a core reset in mid-input");
@@ -1455,32 +1475,32 @@ module bvh_top_tb;
     check_error("batch after a core reset in mid-input");
 
     // In mid-output, the input complete
-    make_random_keys(random_range(test_random, 300, 600));
+    make_random_keys(test_random.range(300, 600));
     fill_boxes(2);
     send_batch(100);
-    wait_cycles(random_range(test_random, 1, 60));
+    wait_cycles(test_random.range(1, 60));
     core_reset_with_held_beat(16, 0, 1'b0);
     wait_idle(3000, "batch aborted in mid-output");
     check_error("core reset in mid-output");
     clear_error();
 
     // The held beat may be taken while the core is in reset
-    make_random_keys(random_range(test_random, 300, 600));
+    make_random_keys(test_random.range(300, 600));
     fill_boxes(2);
     prepare_expected();
     taken = s_accept_count;
     fork
       send_packet(100);
     join_none
-    wait_accepted(taken + random_range(test_random, 100, 290), 3000, "batch before a core reset");
-    core_reset_with_held_beat(16 + random_below(test_random, 8), 50, 1'b0);
+    wait_accepted(taken + test_random.range(100, 290), 3000, "batch before a core reset");
+    core_reset_with_held_beat(16 + test_random.below(8), 50, 1'b0);
     wait_idle(3000, "batch aborted with the sink ready");
     check_error("core reset with the sink ready");
     clear_error();
 
     // The last beat held: the packet closes with it and needs no closing beat
     packet_length = 2;
-    packet_keys[0] = next_random(test_random) >> 1;
+    packet_keys[0] = test_random.next() >> 1;
     packet_keys[1] = packet_keys[0] + 32'd7;
     fill_boxes(5);
     sink_ready_percent = 0;
@@ -1490,19 +1510,60 @@ module bvh_top_tb;
     check_error("core reset on the last beat");
     clear_error();
 
+    // TLAST taken at edge 1 or 2 after the pin falls. It closes the input
+    // packet before the reset acts, so the next packet must not be dropped.
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      make_random_keys(test_random.range(20, 200));
+      fill_boxes(5);
+      prepare_expected();
+      taken = s_accept_count;
+      fork
+        send_packet(100);
+      join_none
+      wait_accepted(taken + packet_length - edge_number, 1000, "batch before a core reset on its TLAST");
+      assert_core_reset();
+      wait_cycles(16);
+      release_core_reset();
+      wait_idle(3000, "batch aborted on its TLAST");
+      check_error($sformatf("core reset with TLAST at edge %0d", edge_number));
+      clear_error();
+      small_batch(2, 60, $sformatf("batch after a core reset with TLAST at edge %0d", edge_number));
+    end
+
+    // The first beat of a batch taken at edge 1 or 2. The batch has started,
+    // so it is aborted and the rest of its packet is dropped.
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      make_random_keys(test_random.range(20, 200));
+      fill_boxes(5);
+      prepare_expected();
+      @(core_drive);
+      assert_core_reset();
+      wait_cycles(edge_number - 1);
+      fork
+        send_packet(100, 1'b1);
+      join_none
+      wait_cycles(17 - edge_number);
+      release_core_reset();
+      wait_idle(3000, "batch aborted on its first beat");
+      check_error($sformatf("core reset with the first beat at edge %0d", edge_number));
+      clear_error();
+      small_batch(2, 60, $sformatf("batch after a core reset with the first beat at edge %0d", edge_number));
+    end
+    check_error("core resets on the packet edges");
+
     // No batch running: nothing to abort, the results clear, and a beat
     // offered in the first cycle after the release waits for its ready
-    make_random_keys(random_range(test_random, 20, 200));
+    make_random_keys(test_random.range(20, 200));
     fill_boxes(5);
     send_batch(100);
     wait_idle(2000, "batch before an idle core reset");
     check_results("batch before an idle core reset");
-    make_random_keys(random_range(test_random, 2, 200));
+    make_random_keys(test_random.range(2, 200));
     fill_boxes(5);
     prepare_expected();
     @(core_drive);
     assert_core_reset();
-    wait_cycles(16 + random_below(test_random, 2));
+    wait_cycles(16 + test_random.below(2));
     release_core_reset();
     s_ready_watch = 1'b1;
     s_ready_deadline = core_cycle + 8;
@@ -1530,7 +1591,7 @@ module bvh_top_tb;
         send_packet(100);
       join_none
       wait_accepted(taken + ((round == 0) ? 200 : 1000), 3000, "batch before a ctrl reset");
-      if (round == 1) wait_cycles(random_range(test_random, 10, 100));
+      if (round == 1) wait_cycles(test_random.range(10, 100));
 
       // A read taken but not answered when the reset lands is lost with the master
       response_ready_percent = 0;
@@ -1545,7 +1606,7 @@ module bvh_top_tb;
       response_ready_percent = 100;
       if (!lost) fail("a read answered across a ctrl reset");
 
-      wait_cycles(16 + random_below(test_random, 4));
+      wait_cycles(16 + test_random.below(4));
       while ((round == 0) != (ctrl_clk == 1'b1)) @(core_drive);
       release_ctrl_reset();
       ar_ready_watch = 1'b1;
@@ -1565,7 +1626,7 @@ module bvh_top_tb;
       check_results("batch across a ctrl reset");
 
       // No new batch until enable is set again
-      make_random_keys(random_range(test_random, 50, 300));
+      make_random_keys(test_random.range(50, 300));
       fill_boxes(5);
       prepare_expected();
       taken = s_accept_count;
@@ -1602,9 +1663,9 @@ module bvh_top_tb;
   endtask
 
   task automatic small_batch(input int low, input int high, input string what);
-    make_random_keys(random_range(test_random, low, high));
+    make_random_keys(test_random.range(low, high));
     fill_boxes(10);
-    send_batch(random_range(test_random, 60, 100));
+    send_batch(test_random.range(60, 100));
     wait_idle(3000, what);
     check_results(what);
   endtask
@@ -1624,18 +1685,18 @@ module bvh_top_tb;
       int skew;
       core_phase = round % 2;
       ctrl_phase = (round / 2) % 2;
-      skew = (round / 4 == 0) ? 0 : random_range(test_random, -2, 2);
+      skew = (round / 4 == 0) ? 0 : test_random.range(-2, 2);
 
       set_enable(1'b1);
-      make_random_keys(random_range(test_random, 30, 250));
+      make_random_keys(test_random.range(30, 250));
       fill_boxes(5);
       prepare_expected();
       taken = s_accept_count;
-      sink_ready_percent = random_range(test_random, 30, 100);
+      sink_ready_percent = test_random.range(30, 100);
       fork
         send_packet(90);
       join_none
-      wait_cycles(random_range(test_random, 1, 200));
+      wait_cycles(test_random.range(1, 200));
       reset_both(core_phase, ctrl_phase, skew);
       taken = s_accept_count;
       wait_idle(100, "source after both resets");
@@ -1651,7 +1712,7 @@ module bvh_top_tb;
           if (lost || data != 32'd0 || response != OKAY) fail($sformatf("first read after both resets gave %h", data));
         end
         begin
-          make_random_keys(random_range(test_random, 2, 100));
+          make_random_keys(test_random.range(2, 100));
           fill_boxes(5);
           prepare_expected();
           send_packet(100, 1'b1);
@@ -1670,7 +1731,7 @@ module bvh_top_tb;
     // A core reset in each cycle after the last output beat: the batch is
     // over, so nothing is aborted, and the results are cleared
     for (int offset = 0; offset < 6; offset++) begin
-      make_random_keys(random_range(test_random, 2, 40));
+      make_random_keys(test_random.range(2, 40));
       fill_boxes(5);
       finished = completed_batches;
       send_batch(100);
@@ -1718,7 +1779,6 @@ module bvh_top_tb;
       wait_accepted(taken + 21, 500, "unsorted batch");
       wait_cycles(offset);
       assert_core_reset();
-      uncertain_error |= ERROR_UNSORTED;
       wait_cycles(16);
       release_core_reset();
       wait_idle(3000, "unsorted batch aborted");
@@ -1740,20 +1800,21 @@ module bvh_top_tb;
       model_keys[index] = (index < 2) ? 32'(index + 1) : 32'(index + 2);
       model_boxes[index] = '0;
     end
-    build_tree(4, model_keys, model_boxes, next_nodes, root, crossings, problem);
+    bench_model::build_tree(4, model_keys, model_boxes, next_nodes, root, crossings, problem);
     if (problem != "" || root != 16'd1 ||
         next_nodes[0][48:0] != {1'b0, 16'h8001, 16'h8000, 16'd0} ||
         next_nodes[2][48:0] != {1'b0, 16'h8003, 16'h8002, 16'd2} ||
         next_nodes[1][48:0] != {1'b1, 16'd2, 16'd0, 16'd1} ||
-        delta(32'd1, 32'd2, 0) != 31 || delta(32'd2, 32'd4, 1) != 30 || delta(32'd4, 32'd5, 2) != 32) begin
+        bench_model::delta(32'd1, 32'd2, 0) != 31 || bench_model::delta(32'd2, 32'd4, 1) != 30 ||
+        bench_model::delta(32'd4, 32'd5, 2) != 32) begin
       fail("bench model disagrees with the worked example");
     end
-    if (minimum_number(32'h8000_0000, 32'h0000_0000) != 32'h8000_0000 ||
-        maximum_number(32'h8000_0000, 32'h0000_0000) != 32'h0000_0000 ||
-        minimum_number(32'h7F80_0001, 32'hFFC0_0000) != QUIET_NAN ||
-        minimum_number(32'h7FC0_0000, 32'h3F80_0000) != 32'h3F80_0000 ||
-        maximum_number(32'h0000_0001, 32'h8000_0001) != 32'h0000_0001 ||
-        minimum_number(32'hBF80_0000, 32'h3F80_0000) != 32'hBF80_0000) begin
+    if (bench_model::minimum_number(32'h8000_0000, 32'h0000_0000) != 32'h8000_0000 ||
+        bench_model::maximum_number(32'h8000_0000, 32'h0000_0000) != 32'h0000_0000 ||
+        bench_model::minimum_number(32'h7F80_0001, 32'hFFC0_0000) != QUIET_NAN ||
+        bench_model::minimum_number(32'h7FC0_0000, 32'h3F80_0000) != 32'h3F80_0000 ||
+        bench_model::maximum_number(32'h0000_0001, 32'h8000_0001) != 32'h0000_0001 ||
+        bench_model::minimum_number(32'hBF80_0000, 32'h3F80_0000) != 32'hBF80_0000) begin
       fail("bench model: minimumNumber or maximumNumber wrong");
     end
   endtask
@@ -1763,10 +1824,10 @@ module bvh_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     base = 64'(seed) * 64'h0000_0001_0000_0001;
-    test_random = base ^ 64'h1111;
-    source_random = base ^ 64'h2222;
-    sink_random = base ^ 64'h3333;
-    master_random = base ^ 64'h4444;
+    test_random = new(base ^ 64'h1111);
+    source_random = new(base ^ 64'h2222);
+    sink_random = new(base ^ 64'h3333);
+    master_random = new(base ^ 64'h4444);
 
     check_model();
     power_on_reset();
@@ -1786,6 +1847,7 @@ module bvh_top_tb;
 
     wait_cycles(20);
     $display("completed %0d batches, aborted %0d, %0d core cycles", completed_batches, aborted_batches, core_cycle);
+    $display("beats taken with core_rst_n low: %0d input, %0d output", reset_input_beats, reset_output_beats);
     if (bound_failure != "") fail(bound_failure);
     if (failures == 0) $display("BENCH PASS");
     $finish;

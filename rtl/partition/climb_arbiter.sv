@@ -2,8 +2,8 @@
 // Each cycle one climber is loaded into C0: a merged climber coming back from
 // C4 (or waiting in the recirculation buffer), else a ring arrival, else the
 // new leaf, else the leaf read back from the leaf store. A climber is admitted
-// only with room for what it may need next, a node FIFO entry when its parent
-// is local and a ring FIFO entry when it is not.
+// only with an entry reserved in the node FIFO and one in the ring FIFO (a ring
+// arrival needs only the first), and in C0 it gives back the one it will not use.
 module climb_arbiter
   import bvh_pkg::*;
 #(
@@ -43,13 +43,11 @@ module climb_arbiter
   localparam int NODE_COUNT_BITS = $clog2(NODE_FIFO_DEPTH + 1);
   localparam int RING_COUNT_BITS = $clog2(RING_FIFO_DEPTH + 1);
 
-  // Room in the node FIFO and the ring FIFO, reservations included. A climber
-  // in C0 gives back the reservation that it does not need.
+  // Room in the node FIFO and the ring FIFO, reservations included
   logic [NODE_COUNT_BITS-1:0] node_used;
   logic [RING_COUNT_BITS-1:0] ring_used;
   logic                       node_room;
   logic                       ring_room;
-
   logic                       release_node;
   logic                       release_ring;
 
@@ -105,6 +103,7 @@ module climb_arbiter
   logic                load_local;
   logic                load_single;
   logic [PKT_BITS-1:0] load_climber;
+  logic                c0_ring;
 
   assign load = take_recirculation | ring_taken | new_taken | readback_taken;
 
@@ -128,8 +127,6 @@ module climb_arbiter
       c0_valid <= load;
     end
   end
-
-  logic c0_ring;
 
   assign release_node = c0_valid & ~c0_local;
   assign release_ring = c0_valid & c0_local & ~c0_ring;

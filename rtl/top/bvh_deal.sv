@@ -51,17 +51,23 @@ module bvh_deal
   end
 
   // Pads to the common depth
-  logic [PADS:0] pad_n;
-  logic [PADS:0] both_pad_n;
+  wire [PADS:0] pad_n;
+  wire [PADS:0] both_pad_n;
 
   assign pad_n[0] = rst_out_n;
   assign both_pad_n[0] = both_rst_out_n;
 
   for (genvar s = 1; s <= PADS; s++) begin : g_pad
+    logic stage_n;
+    logic both_stage_n;
+
     always_ff @(posedge core_clk) begin
-      pad_n[s] <= pad_n[s-1];
-      both_pad_n[s] <= both_pad_n[s-1];
+      stage_n <= pad_n[s-1];
+      both_stage_n <= both_pad_n[s-1];
     end
+
+    assign pad_n[s] = stage_n;
+    assign both_pad_n[s] = both_stage_n;
   end
 
   assign column_rst_n = pad_n[PADS];

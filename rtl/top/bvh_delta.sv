@@ -6,19 +6,19 @@
 // both d(i-1) and d(i).
 module bvh_delta
   import bvh_pkg::*;
-#(
-  localparam int KEY_BITS = 32 + INDEX_BITS
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  step,
   input  logic                  first,
   input  logic                  batch_edge,
-  input  logic [KEY_BITS-1:0]   key_current,
-  input  logic [KEY_BITS-1:0]   key_next,
+  input  logic [31+INDEX_BITS:0] key_current,
+  input  logic [31+INDEX_BITS:0] key_next,
   output logic [DELTA_BITS-1:0] delta_prev,
   output logic [DELTA_BITS-1:0] delta_next
 );
+
+  localparam int KEY_BITS = 32 + INDEX_BITS;
 
   logic                  valid_a;
   logic                  first_a;
@@ -46,8 +46,8 @@ module bvh_delta
   // Leading one as a one-hot word, from a log-depth suffix OR
   always_comb begin
     at_or_above = difference_a;
-    for (int shift = 1; shift < KEY_BITS; shift = shift * 2) begin
-      at_or_above = at_or_above | (at_or_above >> shift);
+    for (int level = 0; level < $clog2(KEY_BITS); level++) begin
+      at_or_above = at_or_above | (at_or_above >> (1 << level));
     end
     leading = at_or_above & ~(at_or_above >> 1);
   end

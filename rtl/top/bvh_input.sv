@@ -55,6 +55,7 @@ module bvh_input
   logic                  loading;
   logic [INDEX_BITS-1:0] next_index;
   logic                  cut;
+  logic                  ready_q;
 
   logic                  beat_valid;
   logic                  beat_first;
@@ -112,11 +113,14 @@ module bvh_input
     end
   end
 
-  // Ready drops three cycles into a core reset and rises with the first
-  // cycle out of it, because rst_n is one stage ahead of rst_q_n.
+  // Ready is gated by the synchronizer output, so it is low at the third edge
+  // after core_rst_n falls. It rises with the first cycle out of reset,
+  // because rst_n is one stage ahead of rst_q_n.
   always_ff @(posedge core_clk) begin
-    s_axis_tready <= rst_fast_n && rst_n && (input_open_next || (batch_idle_next && !new_batch && enable));
+    ready_q <= rst_n && (input_open_next || (batch_idle_next && !new_batch && enable));
   end
+
+  assign s_axis_tready = ready_q && rst_fast_n;
 
   // Beat register
   always_ff @(posedge core_clk) begin

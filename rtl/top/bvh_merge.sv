@@ -2,16 +2,14 @@
 //
 // Node records from the column's two partitions wait in one buffer each, and
 // the stream from the west waits in a two-entry skid buffer. A turn counter
-// runs over 2 + 2*COLUMN turns (north, south, then the west stream for the
-// rest), so that each of the 2*COLUMN partitions behind the west stream gets
-// the same share as a local one. When the input whose turn it is has nothing,
-// the first waiting input in the order west, north, south is taken instead.
-// The stage also carries the batch status from the east towards the west.
+// runs over 2 + 2*COLUMN turns (north, south, then the west stream), so each
+// partition behind the west stream gets the same share as a local one, and
+// an idle turn goes to the first waiting input in the order west, north,
+// south. The stage also carries the batch status back towards the west.
 module bvh_merge
   import bvh_pkg::*;
 #(
-  parameter int  COLUMN = 0,
-  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1
+  parameter int COLUMN = 0
 ) (
   input  logic                   core_clk,
   input  logic                   rst_n,
@@ -30,12 +28,12 @@ module bvh_merge
 
   // Stream from the west
   input  logic                   west_valid,
-  input  logic [RECORD_BITS-1:0] west_record,
+  input  logic [BOX_BITS+OUT_ROOT_BIT:0] west_record,
   output logic                   west_ready,
 
   // Stream to the east
   output logic                   east_valid,
-  output logic [RECORD_BITS-1:0] east_record,
+  output logic [BOX_BITS+OUT_ROOT_BIT:0] east_record,
   input  logic                   east_ready,
 
   // Batch status from the east
@@ -47,6 +45,7 @@ module bvh_merge
   output logic [15:0]            status_out_root
 );
 
+  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1;
   localparam int TURNS = 2 + 2 * COLUMN;
   localparam int TURN_BITS = $clog2(TURNS);
   localparam int COUNT_BITS = $clog2(NODE_CREDITS) + 1;

@@ -1,16 +1,13 @@
 // Output stage: m_axis register, beat count and packet close
 //
 // Records from the merge chain wait in a skid buffer and move into the m_axis
-// register whenever it is free. The stage counts the beats of a batch against
-// max(n-1, 1), with n taken from the last leaf on the deal bus, and marks the
-// last one with TLAST. After a core reset the m_axis register keeps any beat
-// it holds until that beat is accepted, and if the output packet is then still
-// open one closing beat is sent. Done and closed pulses go back to the west.
+// register whenever it is free. Beats are counted against max(n-1, 1), with n
+// taken from the last leaf on the deal bus, and the last one carries TLAST.
+// After a core reset the register keeps any beat it holds until it is
+// accepted, and a packet still open then gets one closing beat.
 module bvh_output
   import bvh_pkg::*;
-#(
-  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1
-) (
+(
   input  logic                   core_clk,
   input  logic                   rst_n,
   input  logic                   both_rst_n,
@@ -18,7 +15,7 @@ module bvh_output
 
   // Stream from column 3
   input  logic                   stream_valid,
-  input  logic [RECORD_BITS-1:0] stream_record,
+  input  logic [BOX_BITS+OUT_ROOT_BIT:0] stream_record,
   output logic                   stream_ready,
 
   // Last leaf on the deal bus
@@ -38,6 +35,7 @@ module bvh_output
   output logic [15:0]            status_root
 );
 
+  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1;
   localparam logic [RECORD_BITS-1:0] CLOSING = {{BOX_BITS{1'b0}}, 1'b0, NULL_REF, NULL_REF, NULL_REF};
 
   logic                   rst_q_n;
@@ -96,8 +94,10 @@ module bvh_output
   // Load decision
   assign accepted = m_axis_tvalid && m_axis_tready;
   assign register_free = !m_axis_tvalid || m_axis_tready;
-  assign load_closing = rst_q_n && abort_pending && !m_axis_tvalid && output_open;
-  assign load_record = rst_q_n && !abort_pending && register_free && skid_count != '0;
+  // Loads also need rst_n, one stage ahead of rst_q_n, so that no new beat
+  // is offered from the eighth edge after core_rst_n falls
+  assign load_closing = rst_n && rst_q_n && abort_pending && !m_axis_tvalid && output_open;
+  assign load_record = rst_n && rst_q_n && !abort_pending && register_free && skid_count != '0;
   assign load = load_closing || load_record;
   assign last_next = size_known && beats == last_beat;
 

@@ -1,10 +1,10 @@
 // AXI4-Lite register block on ctrl_clk
 //
 // Writes are taken when address and data are both valid, with one ready pulse
-// for the pair, and reads are taken whenever no read answer is pending. The
-// core-side values are read directly, because ctrl_clk is edge-aligned with
-// core_clk and these paths are timed as synchronous. Core events arrive held
-// for two core cycles, so each one is seen at exactly one ctrl_clk edge.
+// for the pair, and reads whenever no read answer is pending. Core-side values
+// are read directly, because ctrl_clk is edge-aligned with core_clk and these
+// paths are timed as synchronous, and core events arrive held for two core
+// cycles so that each one is seen at exactly one ctrl_clk edge.
 module bvh_registers (
   input  logic        ctrl_clk,
   input  logic        rst_n,
@@ -58,6 +58,10 @@ module bvh_registers (
   localparam logic [9:0] ADDR_COUNT = 10'h006;
 
   logic       write_ready;
+  logic       write_ready_q;
+  logic       bvalid_q;
+  logic       arready_q;
+  logic       rvalid_q;
   logic       write_fire;
   logic [9:0] write_word;
   logic       write_ctrl;
@@ -69,6 +73,15 @@ module bvh_registers (
   logic [31:0] read_value;
   logic       read_mapped;
 
+  // Readies and answers are gated by the synchronized reset, so they are
+  // already low at the third ctrl_clk edge after ctrl_rst_n falls
+  assign write_ready = write_ready_q && rst_n;
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready = write_ready;
+  assign s_axil_bvalid = bvalid_q && rst_n;
+  assign s_axil_arready = arready_q && rst_n;
+  assign s_axil_rvalid = rvalid_q && rst_n;
+
   // Write channel
   assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
   assign write_word = s_axil_awaddr[11:2];
@@ -77,22 +90,19 @@ module bvh_registers (
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
-      write_ready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_ready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axil_bresp <= OKAY;
     end else begin
-      write_ready <= !write_ready && !s_axil_bvalid && s_axil_awvalid && s_axil_wvalid;
+      write_ready_q <= !write_ready_q && !bvalid_q && s_axil_awvalid && s_axil_wvalid;
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         s_axil_bresp <= (write_word <= ADDR_COUNT) ? OKAY : SLVERR;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
-
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
 
   // CTRL and ERROR
   assign error_clear = write_error ? s_axil_wdata[2:0] : 3'b000;
@@ -131,20 +141,20 @@ module bvh_registers (
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axil_rdata <= '0;
       s_axil_rresp <= OKAY;
     end else if (read_fire) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b1;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b1;
       s_axil_rdata <= read_value;
       s_axil_rresp <= read_mapped ? OKAY : SLVERR;
-    end else if (s_axil_rvalid && s_axil_rready) begin
-      s_axil_arready <= 1'b1;
-      s_axil_rvalid <= 1'b0;
-    end else if (!s_axil_rvalid) begin
-      s_axil_arready <= 1'b1;
+    end else if (rvalid_q && s_axil_rready) begin
+      arready_q <= 1'b1;
+      rvalid_q <= 1'b0;
+    end else if (!rvalid_q) begin
+      arready_q <= 1'b1;
     end
   end
 

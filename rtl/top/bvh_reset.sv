@@ -53,8 +53,6 @@ module bvh_reset
 
   logic                      core_sync_n;
   logic                      ctrl_core_sync_n;
-  logic [WEST_PADS:0]        pad_n;
-  logic [WEST_PADS:0]        both_pad_n;
   logic                      rst_q_n;
   logic                      both_q_n;
   logic [2:0]                reset_age;
@@ -91,14 +89,23 @@ module bvh_reset
   assign spine_both_rst_n = core_sync_n || ctrl_core_sync_n;
 
   // West pads
+  wire [WEST_PADS:0] pad_n;
+  wire [WEST_PADS:0] both_pad_n;
+
   assign pad_n[0] = spine_rst_n;
   assign both_pad_n[0] = spine_both_rst_n;
 
   for (genvar s = 1; s <= WEST_PADS; s++) begin : g_pad
+    logic stage_n;
+    logic both_stage_n;
+
     always_ff @(posedge core_clk) begin
-      pad_n[s] <= pad_n[s-1];
-      both_pad_n[s] <= both_pad_n[s-1];
+      stage_n <= pad_n[s-1];
+      both_stage_n <= both_pad_n[s-1];
     end
+
+    assign pad_n[s] = stage_n;
+    assign both_pad_n[s] = both_stage_n;
   end
 
   assign west_rst_n = pad_n[WEST_PADS];

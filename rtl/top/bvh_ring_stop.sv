@@ -2,11 +2,10 @@
 //
 // The stop owns the slot register for the hop to the next stop. That slot is
 // also the ring_in port of the next partition, so the stop decides here, with
-// the next partition's ring_in credits, whether the packet it loads will be
-// ejected there. An ejected packet leaves its slot free for the next stop to
-// inject into, and a refused one goes round again. The stop injects from its
-// own partition's buffer, or straight from the ring_out port when the buffer
-// is empty, only into a free slot, so the ring never blocks.
+// that partition's ring_in credits, whether the packet will be ejected there,
+// and a refused packet goes round again. Its own partition's packets are
+// injected only into a free slot, from the buffer or straight from the
+// ring_out port when the buffer is empty, so the ring never blocks.
 module bvh_ring_stop
   import bvh_pkg::*;
 #(

@@ -8,9 +8,7 @@
 // one merge stop per column into the output stage, which owns m_axis.
 module bvh_top
   import bvh_pkg::*;
-#(
-  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1
-) (
+(
   input  logic                   core_clk,
   input  logic                   ctrl_clk,
   input  logic                   core_rst_n,
@@ -55,6 +53,7 @@ module bvh_top
 );
 
   localparam int COLUMNS = SEGMENTS / 2;
+  localparam int RECORD_BITS = BOX_BITS + OUT_ROOT_BIT + 1;
 
   // Resets
   logic ctrl_rst_sync_n;
