@@ -42,4 +42,7 @@ sim: $(SIM_DIR)/obj/bench
 -include model/model.mk
 -include flow/bvh_partition/partition.mk
 -include flow/bvh_top/top.mk
--include scripts/checks.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

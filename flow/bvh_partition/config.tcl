@@ -1,0 +1,56 @@
+# bvh_partition settings, by stage
+
+source [file join [file dirname [info script]] synthesis.tcl]
+
+# Constraints
+# The flow reads the functional SDC with scan_en and test_mode free.
+set sdc_file constraints/bvh_partition.func.sdc
+set free_ports {scan_en test_mode}
+
+# Floorplan
+# Outline at 53% of cells, hold buffers and memories, as derived in the
+# run record Partition floorplan and placement.
+# Both sides are whole sites and whole row pairs, so that mirrored copies at
+# the top keep their rails on track. The south margin is a multiple of the
+# M4 pitch, so that macro pins land on tracks.
+set die_width 161.028
+set die_height 124.2
+set core_margin_x 1.08
+set core_margin_y 2.16
+set target_utilization 0.53
+
+# Memories along the south edge in facing pairs around pin channels
+set leaf_store_pattern loader*
+set node_store_pattern exchange*
+set pin_channel 11.0
+set macro_halo 1.0
+
+# Pins on the north edge, west to east
+set pin_layers {M3 M5}
+set pin_groups {
+    leaf    {leaf_*}
+    ring    {ring_*}
+    control {core_clk rst_n segment_id*}
+    node    {node_*}
+    test    {scan_* test_mode}
+}
+
+# Power grid
+set grid_pitch 5.4
+set top_supply_layer M6
+
+# Scan
+set scan_chains 4
+set scan_chain_limit 2500
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock core_clk
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Placement
+set place_density 0.62

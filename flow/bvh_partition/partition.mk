@@ -1,0 +1,89 @@
+# bvh_partition: synthesis to placement and the views for the top
+
+include flow/common/common.mk
+
+PARTITION_BUILD ?= $(or $(BUILD),build)/bvh_partition
+PARTITION_RTL ?= $(RTL_PKG) $(RTL_COMMON) $(RTL_PARTITION)
+PARTITION_FLOW := flow/bvh_partition
+PARTITION_LOGS := $(PARTITION_BUILD)/logs
+PARTITION_ENV := BUILD_DIR=$(PARTITION_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
+PARTITION_SDC := constraints/bvh_partition.func.sdc
+PARTITION_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) $(PARTITION_FLOW)/synthesis.tcl $(PARTITION_FLOW)/config.tcl $(PARTITION_SDC)
+
+.PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
+  partition-ci partition-check partition-check-bad partition-image check-floorplan check-floorplan-bad
+
+partition-synth: $(PARTITION_BUILD)/1_synth.v
+partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
+partition-global: $(PARTITION_BUILD)/3_1_global.odb
+partition-place: $(PARTITION_BUILD)/3_2_place.odb
+partition-views: $(PARTITION_BUILD)/views/bvh_partition.lef \
+  $(PARTITION_BUILD)/views/bvh_partition_ss.lib $(PARTITION_BUILD)/views/bvh_partition_ff.lib
+
+# Synthesis
+$(PARTITION_BUILD)/1_synth.v: $(PARTITION_RTL) flow/common/synth.tcl flow/common/platform.tcl \
+  $(PARTITION_FLOW)/synthesis.tcl $(PLATFORM_STAMP)
+	@$(call run_logged,$(PARTITION_LOGS)/1_synth.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/synthesis.tcl RTL_FILES="$(PARTITION_RTL)" $(YOSYS) -c flow/common/synth.tcl)
+	@python3 flow/common/synth_table.py $(PARTITION_BUILD)/reports/synth_stat.json \
+	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+	  > $(PARTITION_BUILD)/reports/synth_modules.rst
+
+# Floorplan, scan flops, memories, pins, taps and grid
+$(PARTITION_BUILD)/2_floorplan.odb: $(PARTITION_BUILD)/1_synth.v $(PARTITION_SETUP) \
+  $(addprefix $(PARTITION_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/2_floorplan.log,\
+	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/floorplan.tcl)
+
+# Global placement and chains
+$(PARTITION_BUILD)/3_1_global.odb: $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/global_place.tcl
+	@$(call run_logged,$(PARTITION_LOGS)/3_1_global.log,\
+	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/global_place.tcl)
+
+# Repair and detailed placement
+$(PARTITION_BUILD)/3_2_place.odb: $(PARTITION_BUILD)/3_1_global.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl
+	@$(call run_logged,$(PARTITION_LOGS)/3_2_place.log,\
+	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/place.tcl)
+
+# Abstract and timing models, one corner a session
+$(PARTITION_BUILD)/views/bvh_partition_%.lib: $(PARTITION_BUILD)/3_2_place.odb $(PARTITION_SETUP) flow/common/views.tcl
+	@$(call run_logged,$(PARTITION_LOGS)/4_views_$*.log,\
+	  $(PARTITION_ENV) DESIGN=bvh_partition SDC_FILE=$(PARTITION_SDC) CORNER=$* STAGE=3_2_place $(OPENROAD) flow/common/views.tcl)
+
+$(PARTITION_BUILD)/views/bvh_partition.lef: $(PARTITION_BUILD)/views/bvh_partition_ss.lib
+
+# Checks on the globally placed partition, which CI also hands to signoff --early
+partition-ci: $(PARTITION_BUILD)/3_1_global.odb
+	@$(call run_logged,$(PARTITION_LOGS)/ci_stage.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl STAGE=3_1_global $(OPENROAD) flow/common/check_stage.tcl)
+	@grep -h "^check" $(PARTITION_LOGS)/ci_stage.log
+	@mkdir -p $(PARTITION_BUILD)/ci && ln -f $(PARTITION_BUILD)/3_1_global.odb $(PARTITION_BUILD)/ci/3_place_gp.odb
+
+check-floorplan: $(PARTITION_BUILD)/3_1_global.odb
+	@$(call run_logged,$(PARTITION_LOGS)/ci_floorplan.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl STAGE=3_1_global $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "^check" $(PARTITION_LOGS)/ci_floorplan.log
+
+check-floorplan-bad: $(PARTITION_BUILD)/3_1_global.odb
+	@$(MAKE) --no-print-directory partition-check-bad PARTITION_CHECK_STAGE=3_1_global
+
+partition-check: $(PARTITION_BUILD)/3_2_place.odb
+	@$(call run_logged,$(PARTITION_LOGS)/check_stage.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl STAGE=3_2_place $(OPENROAD) flow/common/check_stage.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/check_floorplan.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl STAGE=3_2_place $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "^check" $(PARTITION_LOGS)/check_stage.log $(PARTITION_LOGS)/check_floorplan.log
+
+# The same check on a copy with one pin moved to the west edge, which must fail
+PARTITION_CHECK_STAGE ?= 3_2_place
+partition-check-bad: $(PARTITION_BUILD)/$(PARTITION_CHECK_STAGE).odb
+	@$(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl STAGE=$(PARTITION_CHECK_STAGE) BREAK=move_pin \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(PARTITION_LOGS)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep -h "^check" $(PARTITION_LOGS)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^check pins: FAIL" $(PARTITION_LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan did not fail on the moved pin"; exit 1; fi; \
+	  echo "check_floorplan failed the moved pin, as it must"
+
+partition-image: $(PARTITION_BUILD)/3_2_place.odb
+	@$(call run_logged,$(PARTITION_LOGS)/image.log,\
+	  $(PARTITION_ENV) STAGE=3_2_place IMAGE=runs/bvh_partition_placed.png openroad -python -no_splash flow/common/image.py)

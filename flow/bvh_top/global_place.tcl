@@ -1,0 +1,21 @@
+# bvh_top global placement (openroad)
+
+source [file join [file dirname [info script]] config.tcl]
+source flow/common/load.tcl
+load_stage 2_floorplan
+# Setup is placed and repaired at SS alone; FF joins with the clock tree.
+read_views ss
+read_constraints $sdc_file $free_ports
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port buffers
+buffer_ports
+
+# Timing-driven placement
+# Routability mode is left off. It read the partitions' obstructions as
+# overflow on 38% of the tiles and spent twenty minutes on it.
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+report_stage 3_1_global
+save_stage 3_1_global

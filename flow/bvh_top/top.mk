@@ -1,0 +1,79 @@
+# bvh_top: synthesis to placement, with the partitions as placed abstracts
+
+include flow/common/common.mk
+
+TOP_BUILD ?= $(or $(BUILD),build)/bvh_top
+TOP_RTL ?= $(RTL_PKG) $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP)
+TOP_FLOW := flow/bvh_top
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_SDC := constraints/bvh_top.func.sdc
+
+# Partition views, from the partition's placed abstract unless named on the
+# command line (PARTITION_VIEWS=folder with the same three files)
+PARTITION_VIEWS ?= $(or $(PARTITION_BUILD),$(or $(BUILD),build)/bvh_partition)/views
+TOP_PARTITION_VIEWS := $(PARTITION_VIEWS)/bvh_partition.lef \
+  $(PARTITION_VIEWS)/bvh_partition_ss.lib $(PARTITION_VIEWS)/bvh_partition_ff.lib
+
+TOP_VIEWS := $(TOP_BUILD)/views/bvh_partition_ss.lib $(TOP_BUILD)/views/bvh_partition_ff.lib
+TOP_ENV := BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+  EXTRA_LEFS=$(PARTITION_VIEWS)/bvh_partition.lef \
+  EXTRA_LIBS_SS=$(TOP_BUILD)/views/bvh_partition_ss.lib \
+  EXTRA_LIBS_FF=$(TOP_BUILD)/views/bvh_partition_ff.lib
+TOP_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) $(TOP_FLOW)/config.tcl $(TOP_FLOW)/synthesis.tcl \
+  $(TOP_SDC) constraints/bvh_top.shift.sdc $(TOP_PARTITION_VIEWS) $(TOP_VIEWS)
+
+.PHONY: top-synth top-floorplan top-global top-place top-ci top-image
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-global: $(TOP_BUILD)/3_1_global.odb
+top-place: $(TOP_BUILD)/3_2_place.odb
+
+# Synthesis, partitions as black boxes
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl \
+  $(TOP_FLOW)/synthesis.tcl $(PLATFORM_STAMP)
+	@$(call run_logged,$(TOP_LOGS)/1_synth.log,\
+	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/synthesis.tcl RTL_FILES="$(TOP_RTL)" BLACKBOXES=bvh_partition \
+	  $(YOSYS) -c flow/common/synth.tcl)
+	@# The black box keeps the partition's default parameters, which OpenSTA
+	@# can't read on a library cell. The RTL overrides none of them.
+	@perl -0pi -e 's/bvh_partition #\(\n(?:.*\n)*?  \) (u_partition_\d)/bvh_partition $$1/g' $@
+	@! grep -q "bvh_partition #(" $@
+
+# Partition timing for an ideal clock
+# The abstract comes from the partition before its clock tree, and its
+# clock_tree_path arcs hold the unbuffered clock net (1.3 ns at SS). With
+# ideal clocks OpenSTA takes that off every partition output, which made
+# clock-to-output -1146 ps. Until the partition's views come from its
+# built tree, the top reads copies without those arcs.
+$(TOP_BUILD)/views/bvh_partition_%.lib: $(PARTITION_VIEWS)/bvh_partition_%.lib $(TOP_FLOW)/ideal_clock_view.awk
+	@mkdir -p $(dir $@)
+	awk -f $(TOP_FLOW)/ideal_clock_view.awk $< > $@
+	@! grep -q clock_tree_path $@
+
+# Floorplan: outline, partitions, channels, spine guides, pins, taps and grid
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SETUP) \
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl)
+	@$(call run_logged,$(TOP_LOGS)/2_floorplan.log,\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl)
+
+# Global placement
+$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/global_place.tcl
+	@$(call run_logged,$(TOP_LOGS)/3_1_global.log,\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/global_place.tcl)
+
+# Repair and detailed placement
+$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_1_global.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
+	@$(call run_logged,$(TOP_LOGS)/3_2_place.log,\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/place.tcl)
+	@grep -h "^3_2_" $(TOP_LOGS)/3_2_place.log
+
+# Constraints, partitions and supplies on the globally placed top
+top-ci: $(TOP_BUILD)/3_1_global.odb
+	@$(call run_logged,$(TOP_LOGS)/ci_stage.log,\
+	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl STAGE=3_1_global $(OPENROAD) flow/common/check_stage.tcl)
+	@grep -h "^check" $(TOP_LOGS)/ci_stage.log
+
+top-image: $(TOP_BUILD)/3_2_place.odb
+	@$(call run_logged,$(TOP_LOGS)/image.log,\
+	  $(TOP_ENV) STAGE=3_2_place IMAGE=runs/bvh_top_placed.png $(OPENROAD) -gui flow/common/image.tcl)
