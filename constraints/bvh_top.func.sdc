@@ -67,18 +67,20 @@ set_output_delay {*}$ctrl_outside -max 1100 $s_axil_out
 set_output_delay {*}$ctrl_outside -min 0 $s_axil_out
 
 # Scan chain ends
-# Chains 0 to 34 are on core_clk and chain 35 on ctrl_clk. The tester gets
-# a fifth of the shift period on each side.
+# The last chain is on ctrl_clk and all others on core_clk. The tester gets
+# a fifth of the period on each side. Outside shift the chains carry no
+# data, but they keep the same budget, so that nothing is left untimed.
+set chains [llength [get_ports {scan_in[*]}]]
 set scan_core_in {}
 set scan_core_out {}
-for {set chain 0} {$chain < 35} {incr chain} {
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
     lappend scan_core_in "scan_in\[$chain\]"
     lappend scan_core_out "scan_out\[$chain\]"
 }
 set scan_core_in [get_ports $scan_core_in]
 set scan_core_out [get_ports $scan_core_out]
-set scan_ctrl_in [get_ports {scan_in[35]}]
-set scan_ctrl_out [get_ports {scan_out[35]}]
+set scan_ctrl_in [get_ports "scan_in\[[expr {$chains - 1}]\]"]
+set scan_ctrl_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
 set_input_delay {*}$core_outside -max [expr {$core_period / 5}] $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
 set_output_delay {*}$core_outside -max [expr {$core_period / 5}] $scan_core_out
@@ -88,15 +90,12 @@ set_input_delay {*}$ctrl_outside -min 0 $scan_ctrl_in
 set_output_delay {*}$ctrl_outside -max [expr {$ctrl_period / 5}] $scan_ctrl_out
 set_output_delay {*}$ctrl_outside -min 0 $scan_ctrl_out
 
-if {!$shift} {
-    # Outside shift, scan_en is 0, so no flop takes its SI input and
-    # scan_in reaches no state. The chains run at the shift clock only.
-    set_false_path -from [get_ports {scan_in[*]}]
-
-    # Outside shift, scan_out carries no defined value (Jointer-BVH interface, Scan
-    # and test), so nothing outside samples it at the core clock.
-    set_false_path -to [get_ports {scan_out[*]}]
-}
+# Scan controls
+# Constant in every sign-off mode. The flow frees them, and this budget
+# then times their trees to every SE pin and clock gate.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {$core_period / 5}] $scan_controls
+set_input_delay {*}$core_outside -min 0 $scan_controls
 
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

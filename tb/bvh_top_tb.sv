@@ -1252,11 +1252,25 @@ module bvh_top_tb;
   endtask
 
   bit stalls_running = 1'b0;
+  bit stalls_stopped = 1'b0;
+
+  // A full batch loads at one beat a cycle with m_axis_tready held low. The
+  // engine can emit only a few nodes, so most leaves wait inside it until the
+  // sink opens, and then all eight partitions catch up at once.
+  task automatic held_batch(input string what, input int release_delay);
+    sink_ready_percent = 0;
+    send_batch(100);
+    wait_cycles(release_delay);
+    sink_ready_percent = 100;
+    wait_idle(8000, what);
+    $display("%s: %0d cycles, sink opened %0d cycles after TLAST", what, last_batch_cycles, release_delay);
+    check_results(what);
+  endtask
 
   task automatic test_stalls();
     int count;
     int total;
-    watchdog_cycle = 12000;
+    watchdog_cycle = 30000;
     set_enable(1'b1);
     response_ready_percent = 60;
     stalls_running = 1'b1;
@@ -1270,6 +1284,7 @@ module bvh_top_tb;
           wait_cycles(sink_random.range(5, 120));
         end
         sink_ready_percent = 100;
+        stalls_stopped = 1'b1;
       end
     join_none
 
@@ -1296,6 +1311,25 @@ module bvh_top_tb;
     check_results("stalled batches");
     check_error("stalled batches");
     $display("stalls: %0d batches, %0d leaves", completed_batches, total);
+
+    // Full batches with the output held through the load. Even seeds take
+    // segment-boundary keys for the second batch and odd seeds random keys,
+    // which keeps the two stalls runs inside the bench time budget.
+    wait (stalls_stopped);
+    make_equal_keys(MAX_BATCH);
+    fill_boxes(2);
+    held_batch("equal keys with the output held", test_random.range(0, 200));
+
+    if (seed % 2 == 0) begin
+      make_boundary_keys();
+      fill_boxes(2);
+      held_batch("segment-boundary keys with the output held", test_random.range(0, 200));
+    end else begin
+      make_random_keys(MAX_BATCH);
+      fill_boxes(2);
+      held_batch("random keys with the output held", test_random.range(0, 200));
+    end
+    check_error("held batches");
   endtask
 
   task automatic test_registers();

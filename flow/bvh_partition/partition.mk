@@ -17,7 +17,7 @@ partition-synth: $(PARTITION_BUILD)/1_synth.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-global: $(PARTITION_BUILD)/3_1_global.odb
 partition-place: $(PARTITION_BUILD)/3_2_place.odb
-partition-views: $(PARTITION_BUILD)/views/bvh_partition.lef \
+partition-views: $(PARTITION_BUILD)/views/bvh_partition.lef $(PARTITION_BUILD)/views/bvh_partition_tt.lib \
   $(PARTITION_BUILD)/views/bvh_partition_ss.lib $(PARTITION_BUILD)/views/bvh_partition_ff.lib
 
 # Synthesis

@@ -7,6 +7,14 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 read_constraints $sdc_file $free_ports
 
+# Tie cells
+# Synthesis gives each unit one tie cell for all its constants, so a tie
+# net can carry a dozen buffers (1.4 ns of slew on the idle scan_out ends).
+# Every load gets its own tie cell instead.
+foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout [lindex [get_lib_pins */[join $tie /]] 0]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source flow/common/load.tcl
 load_stage 2_floorplan
-# Setup is placed and repaired at SS alone; FF joins with the clock tree.
+# Placement is timed and repaired at SS only. FF joins once the clock tree is built.
 read_views ss
 read_constraints $sdc_file $free_ports
 set_wire_parasitics
@@ -16,6 +16,7 @@ buffer_ports
 # Routability mode is left off. It read the partitions' obstructions as
 # overflow on 38% of the tiles and spent twenty minutes on it.
 global_placement -density $place_density -timing_driven
+global_connect
 estimate_parasitics -placement
 report_stage 3_1_global
 save_stage 3_1_global

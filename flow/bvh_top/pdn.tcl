@@ -6,7 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and straps where the top has rows
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width [lindex $strap_m5 0] -spacing 0.072 \

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source flow/common/load.tcl
 load_stage 3_1_global
-# Setup is placed and repaired at SS alone; FF joins with the clock tree.
+# Placement is timed and repaired at SS only. FF joins once the clock tree is built.
 read_views ss
 read_constraints $sdc_file $free_ports
 set_wire_parasitics
@@ -21,6 +21,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Reports

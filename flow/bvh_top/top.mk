@@ -76,4 +76,4 @@ top-ci: $(TOP_BUILD)/3_1_global.odb
 
 top-image: $(TOP_BUILD)/3_2_place.odb
 	@$(call run_logged,$(TOP_LOGS)/image.log,\
-	  $(TOP_ENV) STAGE=3_2_place IMAGE=runs/bvh_top_placed.png $(OPENROAD) -gui flow/common/image.tcl)
+	  $(TOP_ENV) STAGE=3_2_place IMAGE=runs/bvh_top_placed.png $(OPENROAD) $(TOP_FLOW)/picture.tcl)

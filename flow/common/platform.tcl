@@ -13,6 +13,7 @@ set cell_vts {R L}
 set corner_names {ss ff}
 set corner_tag(ss) SS
 set corner_tag(ff) FF
+set corner_tag(tt) TT
 
 proc cell_liberty {corner {vts ""}} {
     global lib_dir cell_vts corner_tag

@@ -73,6 +73,16 @@ module bvh_merge
     both_q_n <= both_rst_n;
   end
 
+  // Partition records
+  // Node indices and left references never use bits 14:11, so the partition
+  // ties them low. Its timing view has no arc to a tied output, so we rebuild
+  // those bits as zeros here instead of storing unclocked data.
+  logic [RECORD_BITS-1:0] north_record;
+  logic [RECORD_BITS-1:0] south_record;
+
+  assign north_record = {north_data[255:OUT_BOX_LSB], north_data[OUT_ROOT_BIT:OUT_RIGHT_LSB], north_data[31], 4'b0, north_data[26:16], 5'b0, north_data[10:0]};
+  assign south_record = {south_data[255:OUT_BOX_LSB], south_data[OUT_ROOT_BIT:OUT_RIGHT_LSB], south_data[31], 4'b0, south_data[26:16], 5'b0, south_data[10:0]};
+
   // Partition buffers
   bvh_fifo #(
     .WIDTH(RECORD_BITS),
@@ -82,7 +92,7 @@ module bvh_merge
     .rst_n    (rst_q_n),
     .test_mode(test_mode),
     .push     (north_valid),
-    .push_data({north_data[255:OUT_BOX_LSB], north_data[OUT_ROOT_BIT:0]}),
+    .push_data(north_record),
     .pop      (pick_north && can_load),
     .head     (north_head),
     .count    (north_count)
@@ -96,7 +106,7 @@ module bvh_merge
     .rst_n    (rst_q_n),
     .test_mode(test_mode),
     .push     (south_valid),
-    .push_data({south_data[255:OUT_BOX_LSB], south_data[OUT_ROOT_BIT:0]}),
+    .push_data(south_record),
     .pop      (pick_south && can_load),
     .head     (south_head),
     .count    (south_count)
