@@ -54,3 +54,24 @@ hierarchy                     cells   area (um2)  flops
 every module kept             35,412  4,858       9,241
 units kept, wrappers flat     28,693  4,561       9,238
 ============================  ======  ==========  =====
+
+Segment size
+------------
+
+L stays at 256 leaves a segment. At 27,344 cells the partition is already
+14% over its 24,000, so a larger L would move it further away, and the
+256-word memories and the 128-word pending store hold exactly 256 leaves and
+256 slots. A smaller L would bring the cell count down (the delta registers
+and occupancy bits scale with it) but misses its own batch bound: the cycle
+model gives 1,554 cycles for the deepest crossing chain at L = 128 against a
+bound of 1,500, because the tail does not shrink with L (model run record,
+Cycle model).
+
+Top level
+---------
+
+The top synthesizes to 43,423 cells (``make top-synth``, RVT 96%) against
+16,000 planned and a 32,000 ceiling for its own logic. Its flops sit mostly
+in the merge stops (four records of 241 bits a partition) and the ring
+stops' injection buffers (two packets of 250 bits a stop). The node credit
+trial in the run records shows why the merge buffers stay at four records.
