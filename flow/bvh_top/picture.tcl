@@ -21,6 +21,9 @@ foreach blockage [$block getBlockages] {
     shape channel [$blockage getBBox]
 }
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$term getBPins] {
         shape pin [$pin getBBox]
     }

@@ -9,10 +9,12 @@ ASAP7 without the SLVT mask at 800 MHz: one top level (`bvh_top`) with eight
 copies of one hardened partition (`bvh_partition`), each with seven SRAM
 macros (56 in all).
 
-![Placed partition](runs/bvh_partition_placed.png)
+![Placed top level](runs/bvh_top_placed.png)
 
-The picture is the placed partition (run partition-place-2): memories in
-orange along the south edge, pins in red on the north (spine) edge.
+The picture is the placed top level (top-place): the eight partitions in two
+rows around the spine, the north row mirrored, power-only channels in
+yellow, the west column at the left and the output stage at the right. The
+placed partition is in runs/bvh_partition_placed.png.
 
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench. Both levels are synthesized and placed on their designed
@@ -25,14 +27,14 @@ yet, so most targets below have no measured figure.
 |---|---|---|---|
 | 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,382 (random keys), 2,723 (deepest crossing chain) | testbench `+test=workload`, `+test=deep` in `signoff run --only bench`, commit f0e6930 |
 | Same, cycle model | 150 cycles of margin | 2,371 worst random, 2,709 deepest chain | `python3 model/cycle_model.py`, runs/model.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | placed, ideal clocks: partition +88.9 ps, top +37.2 ps | partition-place-2, top-place (runs/table.csv) |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | placed, ideal clocks: partition +88.9 ps, top +5.2 ps | partition-place-2, top-place at commit fc939c2 (runs/table.csv) |
 | Hold at SS and FF | slack at least 0 | not repaired before the clock tree | open |
 | No SLVT instance at any level | none | none: the platform copy holds no SLVT view | `flow/setup_platform.sh --check` |
 | RVT share of standard cells, each level | at least 30% | partition 92% (synthesis), top 96% (synthesis) | partition-synth, top-synth |
 | Clock insertion delay across the hierarchy | at most 595 ps | no clock tree yet | open |
 | Clock skew across the hierarchy | at most 100 ps | no clock tree yet | open |
 | Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | in the SDC; early sign-off of the SDC passes at the partition | open at the top |
-| Outline | about 2.5 to 1 | partition 161.0 x 124.2 um; top about 740 x 296 um planned | runs/partition_place.rst |
+| Outline | about 2.5 to 1 | partition 161.0 x 124.2 um; top 740.0 x 308.9 um (2.4 to 1) | partition-place-2, top-place |
 | Partition utilization | 53% at start | 50.9% at floorplan (52.2% with hold buffers) | partition-place-2 |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
 | Static IR drop | 0.5% partition, 1.5% top | no routed grid yet | open |
@@ -57,6 +59,11 @@ The test command that CI runs is `make ci`. It runs:
   or an unconnected supply pin, and `scripts/check_floorplan.tcl` on the
   placed design (and once on a spoiled copy, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
+
+A rehearsal on a clean clone with an empty HOME passed all eleven steps in
+27 minutes, most of it the top's mutant runs (1,544 s), which run beside the
+flow. The top's mutants stand at 25 of 30 against a bar of 26 and are listed
+in `signoff/pending`, so that check reports OPEN.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
 `make partition-place`, `make partition-views`, `make top-place`. Build
