@@ -90,4 +90,11 @@ checkout.
 See `signoff/pending` and the run records. In short: clock tree synthesis,
 routing, GDS, hand-off views, IR analysis, the full sign-off run, coverage,
 the scan shift simulation and the flat-timing, RVT and SLVT scripts are not
-done yet, and the RTL is not frozen.
+done yet, and the RTL is not frozen. Also open:
+
+* the top synthesizes to 43,423 cells, 2.7 times its 16,000 plan, mostly in
+  the merge and ring buffers (runs/node_credits.rst),
+* the merge path duplicates a node when NODE_CREDITS is 3, a depth that is
+  not used,
+* hold is not repaired before the clock tree,
+* the top's mutants (25 of 30) are below their bar.
