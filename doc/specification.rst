@@ -692,8 +692,10 @@ logic. Pins are on the spine edge on M3 and M5, from west to east as
 Top
 ~~~
 
-The outline is 740 x 296 um, 2.5 to 1, fixed at RTL freeze from the
-partition's measured area.
+The plan was 740 x 296 um, 2.5 to 1, from a partition of 161 x 118 um. The
+trial placement uses the placed partition's abstract, which is 161.028 x
+124.2 um, so the outline is 740.016 x 308.88 um (2.4 to 1). It is fixed at
+RTL freeze from the partition's measured area.
 
 .. list-table::
    :header-rows: 1
@@ -702,12 +704,13 @@ partition's measured area.
      - Parts
      - um
    * - Width
-     - west column 30, four partitions 4 x 161, three channels 3 x 12, east
-       column 30
-     - 740
+     - margin 2.05, west column 28.04, four partitions 4 x 161.03, three
+       channels 3 x 11.92, east column 28.01, margin 2.05
+     - 740.02
    * - Height
-     - margin 2, south row 118, spine 56, north row 118, margin 2
-     - 296
+     - margin 2.16, south row 124.2, spine 56.16, north row 124.2, margin
+       2.16
+     - 308.88
 
 The north row holds P0 to P3 from west to east, mirrored (MX) so that their
 pin edge faces the spine. The south row holds P4 to P7 from east to west,

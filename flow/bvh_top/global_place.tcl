@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] config.tcl]
 source flow/common/load.tcl
 load_stage 2_floorplan
-# Placement is timed and repaired at SS only. FF joins once the clock tree is built.
+
+# Placement is timed and repaired at SS only. FF joins once the clock
+# tree is built.
 read_views ss
 read_constraints $sdc_file $free_ports
 set_wire_parasitics

@@ -1,7 +1,7 @@
 # Picture of a top stage, cells coloured by unit (openroad, then klayout)
 #
-# The GUI's save_image fails on this machine, so the shapes go to a list that
-# klayout draws (picture.py).
+# The GUI's save_image writes no file under Xvfb (GUI-0078), so the shapes
+# go to a list that klayout draws (picture.py).
 
 source [file join [file dirname [info script]] config.tcl]
 source flow/common/load.tcl

@@ -30,13 +30,13 @@ top-global: $(TOP_BUILD)/3_1_global.odb
 top-place: $(TOP_BUILD)/3_2_place.odb
 
 # Synthesis, partitions as black boxes
+# The black box keeps the partition's default parameters, which OpenSTA can't
+# read on a library cell, so they are stripped. The RTL overrides none.
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl \
   $(TOP_FLOW)/synthesis.tcl $(PLATFORM_STAMP)
 	@$(call run_logged,$(TOP_LOGS)/1_synth.log,\
 	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/synthesis.tcl RTL_FILES="$(TOP_RTL)" BLACKBOXES=bvh_partition \
 	  $(YOSYS) -c flow/common/synth.tcl)
-	@# The black box keeps the partition's default parameters, which OpenSTA
-	@# can't read on a library cell. The RTL overrides none of them.
 	@perl -0pi -e 's/bvh_partition #\(\n(?:.*\n)*?  \) (u_partition_\d)/bvh_partition $$1/g' $@
 	@! grep -q "bvh_partition #(" $@
 
