@@ -114,8 +114,10 @@ and a batch holds 1 to 2,048 leaves. One batch is in the engine at a time.
 * While the batch loads, ``s_axis_tready`` is high and the engine takes one
   beat a cycle.
 * After ``TLAST`` is accepted, ``s_axis_tready`` stays low until the batch's
-  last output beat has been accepted on ``m_axis``. The next batch can start
-  in the cycle after that.
+  last output beat has been accepted on ``m_axis``. It rises again 6 cycles
+  after that beat, once the end of the batch has passed back west through
+  the four merge stops. A source must not count on an exact figure, since it
+  follows the spine's pipeline depth.
 * Keys must not decrease within a batch. Equal keys are fine. If a key is
   smaller than the one before it, ``ERROR.unsorted`` is set and the batch is
   still built by the same rules (the tree is valid but poor, and the batch

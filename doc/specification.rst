@@ -410,11 +410,13 @@ shows otherwise.
 Ring progress
 -------------
 
-A climber needs the ring when its parent lies across a segment boundary, and
-its range then contains one of the two leaves beside that boundary. Live
-climbers (those not parked) cover disjoint leaf ranges, so at most two of
-them can be tied to each of the seven boundaries, and at most 14 can need
-the ring at once. The batch edge between P0 and P7 is never crossed.
+A climber needs the ring when its parent lies across a segment boundary. A
+climber that crosses boundary B holds leaf B in its range, and live climbers
+(those not parked) cover disjoint leaf ranges, so at most one of them is on
+the ring path for each of the seven boundaries, and at most 7 at once. The
+batch edge between P0 and P7 is never crossed. The slot-protocol model
+checks this bound in every state, and the cycle model never saw more than 3
+on the ring path in random batches (run record Models).
 
 The places that hold such climbers are the 8 ring slots, a 4-entry ring_in
 buffer in each partition, a 2-entry injection buffer at each stop, and each
@@ -424,7 +426,7 @@ destination must be stuck as well, with a full ring_in buffer and its
 pipeline stalled on ring credits behind a full ring FIFO, ring_out register
 and injection buffer. That takes at least 16 climbers (8 in the slots, 4 in
 the ring_in buffer, at least 1 in the ring FIFO, 1 in ring_out and 2 in the
-injection buffer), more than the 14 that can exist, so the ring cannot
+injection buffer), more than the 7 that can exist, so the ring cannot
 deadlock.
 
 A stop that keeps seeing full slots is not starved for long either, because
@@ -584,9 +586,14 @@ Scan
 
 Scan is full, so every flop is a scan flop. Chains stay within one clock
 domain, and no chain ends on the first stage of a synchronizer. A partition
-has four chains of about 2,450 flops each. The top brings out 36 chains:
-chains 4k to 4k+3 run through partition k, chains 32 to 34 hold the top's
-``core_clk`` flops and chain 35 its ``ctrl_clk`` flops.
+has four chains of 2,315 flops each. The top brings out 43 chains:
+chains 4k to 4k+3 run through partition k, chains 32 to 41 hold the top's
+``core_clk`` flops (about 1,890 each) and chain 42 its 44 ``ctrl_clk``
+flops. The top's chains are stitched after placement in bands across the
+spine, east along one half of a band and back west along the other, so that
+both ends of every chain lie at the west edge. Once the clock tree is built
+each chain is reordered leaf by leaf, so that neighbours in a chain share a
+clock buffer and the shift paths need few hold buffers.
 
 In shift ``test_mode`` opens every clock gate and ``scan_en`` holds the macro
 chip enables off, so that shifting writes no store. Neither signal is

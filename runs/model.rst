@@ -155,8 +155,8 @@ Covers were hit for a refused packet going round (6,992 states), two packets
 on the ring (4,405) and both slots of one word parked (33,053).
 
 The buffer sizes of the design can never all be full. Because at most one
-climber a boundary can be on the ring path, at most 7 are on it at once (the
-specification's Ring progress allows 14), at most 2 can be bound for one
+climber a boundary can be on the ring path, at most 7 are on it at once (an
+earlier draft of Ring progress allowed 14), at most 2 can be bound for one
 partition and at most 2 can leave one partition. A ring_in buffer of 4
 therefore never refuses a packet, and the ring never goes round in the real
 design. The ring slots (8), injection buffers (2 each) and ring FIFOs (4 each)

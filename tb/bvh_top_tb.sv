@@ -333,6 +333,13 @@ module bvh_top_tb;
   beat_t previous_m_data = '0;
   bit previous_m_last = 1'b0;
 
+  // Output beats of each partition over a window that opens with the sink
+  localparam int SHARE_BEATS = 256;
+  bit share_counting = 1'b0;
+  longint share_first = 0;
+  int partition_beats [SEGMENTS];
+  string share_what = "";
+
   // Results
   int completed_batches = 0;
   int aborted_batches = 0;
@@ -572,6 +579,30 @@ module bvh_top_tb;
     end
   endfunction
 
+  // After a held full batch every partition has nodes waiting through the
+  // window, so the weighted round-robin of the merge stops must give each an
+  // equal share. We accept anything from half to twice that share.
+  function automatic void count_share();
+    int low;
+    int high;
+    string counts;
+    partition_beats[int'(m_axis_tdata[15:0]) / LEAVES]++;
+    if (m_accept_count - share_first < SHARE_BEATS) return;
+    share_counting = 1'b0;
+    low = SHARE_BEATS / SEGMENTS / 2;
+    high = 2 * SHARE_BEATS / SEGMENTS;
+    counts = "";
+    foreach (partition_beats[segment]) counts = {counts, $sformatf(" %0d", partition_beats[segment])};
+    foreach (partition_beats[segment]) begin
+      if (partition_beats[segment] < low || partition_beats[segment] > high) begin
+        fail($sformatf("%s: partition %0d sent %0d of the first %0d beats after the sink opened, not %0d to %0d (P0 to P7:%s)",
+                       share_what, segment, partition_beats[segment], SHARE_BEATS, low, high, counts));
+        return;
+      end
+    end
+    $display("%s: first %0d beats by partition:%s", share_what, SHARE_BEATS, counts);
+  endfunction
+
   function automatic void monitor_output();
     bit accept;
     bit stalled;
@@ -609,6 +640,7 @@ module bvh_top_tb;
         end
       end else begin
         check_node_beat();
+        if (share_counting) count_share();
         if (m_axis_tlast) finish_batch();
       end
       output_open = !m_axis_tlast;
@@ -1262,6 +1294,10 @@ module bvh_top_tb;
     send_batch(100);
     wait_cycles(release_delay);
     sink_ready_percent = 100;
+    foreach (partition_beats[segment]) partition_beats[segment] = 0;
+    share_first = m_accept_count;
+    share_what = what;
+    share_counting = packet_length >= MAX_BATCH;
     wait_idle(8000, what);
     $display("%s: %0d cycles, sink opened %0d cycles after TLAST", what, last_batch_cycles, release_delay);
     check_results(what);
