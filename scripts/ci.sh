@@ -56,7 +56,7 @@ step floorplan_check_fails make THREADS=8 check-floorplan-bad
 
 # Early sign-off on each level
 step early_partition signoff run signoff/bvh_partition.toml -j 8 --early build/bvh_partition/ci/3_place_gp.odb --out $out/early_partition
-step partition_views make THREADS=8 partition-views
+step partition_views make THREADS=8 PARTITION_VIEW_STAGE=3_2_place partition-views
 step top_synth make THREADS=8 top-synth
 step early_top signoff run signoff/bvh_top.toml -j 8 --early build/bvh_top/1_synth.v --out $out/early_top
 

@@ -54,3 +54,6 @@ set min_clock_layer M4
 
 # Placement
 set place_density 0.62
+
+# Clock tree, repair and routing
+source [file join [file dirname [info script]] closure.tcl]

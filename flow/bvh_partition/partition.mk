@@ -8,21 +8,26 @@ PARTITION_FLOW := flow/bvh_partition
 PARTITION_LOGS := $(PARTITION_BUILD)/logs
 PARTITION_ENV := BUILD_DIR=$(PARTITION_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 PARTITION_SDC := constraints/bvh_partition.func.sdc
-PARTITION_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) $(PARTITION_FLOW)/synthesis.tcl $(PARTITION_FLOW)/config.tcl $(PARTITION_SDC)
+PARTITION_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) \
+  $(call hashed,$(PARTITION_FLOW)/synthesis.tcl $(PARTITION_FLOW)/config.tcl $(PARTITION_SDC))
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
+  partition-cts partition-route partition-final \
   partition-ci partition-check partition-check-bad partition-image check-floorplan check-floorplan-bad
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-global: $(PARTITION_BUILD)/3_1_global.odb
 partition-place: $(PARTITION_BUILD)/3_2_place.odb
+partition-cts: $(PARTITION_BUILD)/4_cts.odb
+partition-route: $(PARTITION_BUILD)/5_route.odb
+partition-final: $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.gds
 partition-views: $(PARTITION_BUILD)/views/bvh_partition.lef $(PARTITION_BUILD)/views/bvh_partition_tt.lib \
   $(PARTITION_BUILD)/views/bvh_partition_ss.lib $(PARTITION_BUILD)/views/bvh_partition_ff.lib
 
 # Synthesis
-$(PARTITION_BUILD)/1_synth.v: $(PARTITION_RTL) flow/common/synth.tcl flow/common/platform.tcl \
-  $(PARTITION_FLOW)/synthesis.tcl $(PLATFORM_STAMP)
+$(PARTITION_BUILD)/1_synth.v: $(PLATFORM_STAMP) \
+  $(call hashed,$(PARTITION_RTL) flow/common/synth.tcl flow/common/platform.tcl $(PARTITION_FLOW)/synthesis.tcl)
 	@$(call run_logged,$(PARTITION_LOGS)/1_synth.log,\
 	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/synthesis.tcl RTL_FILES="$(PARTITION_RTL)" $(YOSYS) -c flow/common/synth.tcl)
 	@python3 flow/common/synth_table.py $(PARTITION_BUILD)/reports/synth_stat.json \
@@ -31,24 +36,49 @@ $(PARTITION_BUILD)/1_synth.v: $(PARTITION_RTL) flow/common/synth.tcl flow/common
 
 # Floorplan, scan flops, memories, pins, taps and grid
 $(PARTITION_BUILD)/2_floorplan.odb: $(PARTITION_BUILD)/1_synth.v $(PARTITION_SETUP) \
-  $(addprefix $(PARTITION_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+  $(call hashed,$(addprefix $(PARTITION_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
 	@$(call run_logged,$(PARTITION_LOGS)/2_floorplan.log,\
 	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/floorplan.tcl)
 
 # Global placement and chains
-$(PARTITION_BUILD)/3_1_global.odb: $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/global_place.tcl
+$(PARTITION_BUILD)/3_1_global.odb: $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/global_place.tcl)
 	@$(call run_logged,$(PARTITION_LOGS)/3_1_global.log,\
 	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/global_place.tcl)
 
 # Repair and detailed placement
-$(PARTITION_BUILD)/3_2_place.odb: $(PARTITION_BUILD)/3_1_global.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl
+$(PARTITION_BUILD)/3_2_place.odb: $(PARTITION_BUILD)/3_1_global.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/place.tcl)
 	@$(call run_logged,$(PARTITION_LOGS)/3_2_place.log,\
 	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/place.tcl)
 
+# Clock tree, hold and setup repair
+$(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/3_2_place.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/cts.tcl $(PARTITION_FLOW)/closure.tcl flow/common/clock.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/4_cts.log,\
+	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/cts.tcl)
+	@grep -h "^4_cts" $(PARTITION_LOGS)/4_cts.log
+
+# Global route with repair, detailed route and fill
+$(PARTITION_BUILD)/5_route.odb: $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/route.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/5_route.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/route.tcl)
+	@grep -h "^5_1" $(PARTITION_LOGS)/5_route.log
+
+# Extraction, netlist, DEF and GDS
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/final.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/6_final.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/final.tcl)
+	@grep -h "^6_final" $(PARTITION_LOGS)/6_final.log
+
+$(PARTITION_BUILD)/6_final.gds: $(PARTITION_BUILD)/6_final.odb
+	@$(call run_logged,$(PARTITION_LOGS)/6_gds.log,\
+	  $(call write_gds,$(PARTITION_BUILD),bvh_partition))
+
 # Abstract and timing models, one corner a session
-$(PARTITION_BUILD)/views/bvh_partition_%.lib: $(PARTITION_BUILD)/3_2_place.odb $(PARTITION_SETUP) flow/common/views.tcl
-	@$(call run_logged,$(PARTITION_LOGS)/4_views_$*.log,\
-	  $(PARTITION_ENV) DESIGN=bvh_partition SDC_FILE=$(PARTITION_SDC) CORNER=$* STAGE=3_2_place $(OPENROAD) flow/common/views.tcl)
+# The views come from the routed partition, with its built tree and extracted
+# parasitics. PARTITION_VIEW_STAGE=3_2_place gives early views for a top trial.
+PARTITION_VIEW_STAGE ?= 6_final
+$(PARTITION_BUILD)/views/bvh_partition_%.lib: $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_SETUP) $(call hashed,flow/common/views.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/7_views_$*.log,\
+	  $(PARTITION_ENV) DESIGN=bvh_partition SDC_FILE=$(PARTITION_SDC) CORNER=$* STAGE=$(PARTITION_VIEW_STAGE) $(OPENROAD) flow/common/views.tcl)
 
 $(PARTITION_BUILD)/views/bvh_partition.lef: $(PARTITION_BUILD)/views/bvh_partition_ss.lib
 

@@ -38,6 +38,21 @@ set strap_m9 {1.6 25.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
+# Scan
+# The partitions own chains 0 to 31. The top's chains follow, core_clk's
+# first and ctrl_clk's last, as the SDC expects.
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_chain 32
+set scan_chains 11
+set scan_chain_limit 2500
+set scan_clocks {core_clk ctrl_clk}
+set synchronizer_inputs {core_rst_n ctrl_rst_n}
+
 # Placement
 set place_density 0.55
 set setup_margin_ps 0
+
+# Clock trees, repair and routing
+source [file join [file dirname [info script]] closure.tcl]

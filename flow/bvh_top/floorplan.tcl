@@ -44,6 +44,10 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Scan flops, before the grid and placement see the cell area
+source flow/common/scan.tcl
+scan_swap $scan_enable
+
 # Partitions
 # The north row is mirrored so that every pin edge faces the spine. Column c
 # holds P(c) in the north row and P(7-c) in the south row.

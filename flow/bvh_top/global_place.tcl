@@ -18,6 +18,10 @@ buffer_ports
 # Routability mode is left off. It read the partitions' obstructions as
 # overflow on 38% of the tiles and spent twenty minutes on it.
 global_placement -density $place_density -timing_driven
+
+# Chains follow the placement, so the scan wires stay short
+source flow/common/scan.tcl
+source [file join [file dirname [info script]] scan_chains.tcl]
 global_connect
 estimate_parasitics -placement
 report_stage 3_1_global

@@ -19,21 +19,24 @@ TOP_ENV := BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FL
   EXTRA_LEFS=$(PARTITION_VIEWS)/bvh_partition.lef \
   EXTRA_LIBS_SS=$(TOP_BUILD)/views/bvh_partition_ss.lib \
   EXTRA_LIBS_FF=$(TOP_BUILD)/views/bvh_partition_ff.lib
-TOP_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) $(TOP_FLOW)/config.tcl $(TOP_FLOW)/synthesis.tcl \
-  $(TOP_SDC) constraints/bvh_top.shift.sdc $(TOP_PARTITION_VIEWS) $(TOP_VIEWS)
+TOP_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) $(TOP_PARTITION_VIEWS) $(TOP_VIEWS) \
+  $(call hashed,$(TOP_FLOW)/config.tcl $(TOP_FLOW)/synthesis.tcl $(TOP_SDC) constraints/bvh_top.shift.sdc)
 
-.PHONY: top-synth top-floorplan top-global top-place top-ci top-image
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-final top-ci top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-global: $(TOP_BUILD)/3_1_global.odb
 top-place: $(TOP_BUILD)/3_2_place.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
 # Synthesis, partitions as black boxes
 # The black box keeps the partition's default parameters, which OpenSTA can't
 # read on a library cell, so they are stripped. The RTL overrides none.
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl \
-  $(TOP_FLOW)/synthesis.tcl $(PLATFORM_STAMP)
+$(TOP_BUILD)/1_synth.v: $(PLATFORM_STAMP) \
+  $(call hashed,$(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl $(TOP_FLOW)/synthesis.tcl)
 	@$(call run_logged,$(TOP_LOGS)/1_synth.log,\
 	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/synthesis.tcl RTL_FILES="$(TOP_RTL)" BLACKBOXES=bvh_partition \
 	  $(YOSYS) -c flow/common/synth.tcl)
@@ -46,27 +49,62 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tc
 # ideal clocks OpenSTA takes that off every partition output, which made
 # clock-to-output -1146 ps. Until the partition's views come from its
 # built tree, the top reads copies without those arcs.
-$(TOP_BUILD)/views/bvh_partition_%.lib: $(PARTITION_VIEWS)/bvh_partition_%.lib $(TOP_FLOW)/ideal_clock_view.awk
+$(TOP_BUILD)/views/bvh_partition_%.lib: $(PARTITION_VIEWS)/bvh_partition_%.lib $(call hashed,$(TOP_FLOW)/ideal_clock_view.awk)
 	@mkdir -p $(dir $@)
 	awk -f $(TOP_FLOW)/ideal_clock_view.awk $< > $@
 	@! grep -q clock_tree_path $@
 
 # Floorplan: outline, partitions, channels, spine guides, pins, taps and grid
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SETUP) \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl)
+  $(call hashed,$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl))
 	@$(call run_logged,$(TOP_LOGS)/2_floorplan.log,\
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl)
 
 # Global placement
-$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/global_place.tcl
+$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_chains.tcl)
 	@$(call run_logged,$(TOP_LOGS)/3_1_global.log,\
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/global_place.tcl)
 
 # Repair and detailed placement
-$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_1_global.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_1_global.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/place.tcl)
 	@$(call run_logged,$(TOP_LOGS)/3_2_place.log,\
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/place.tcl)
 	@grep -h "^3_2_" $(TOP_LOGS)/3_2_place.log
+
+# From the clock tree on, the partitions' own views, whose clock_tree_path
+# arcs give the tree builder and the timer the latency inside each partition.
+# TOP_TREE_VIEWS=ideal keeps the filtered copies, for views taken before the
+# partition's tree was built.
+TOP_TREE_VIEWS ?= built
+ifeq ($(TOP_TREE_VIEWS),built)
+TOP_TREE_ENV := $(TOP_ENV) EXTRA_LIBS_SS=$(PARTITION_VIEWS)/bvh_partition_ss.lib \
+  EXTRA_LIBS_FF=$(PARTITION_VIEWS)/bvh_partition_ff.lib
+else
+TOP_TREE_ENV := $(TOP_ENV)
+endif
+TOP_CLOSURE := $(call hashed,$(TOP_FLOW)/closure.tcl flow/common/clock.tcl)
+
+# Trunk, trees and repair
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,$(TOP_FLOW)/cts.tcl)
+	@$(call run_logged,$(TOP_LOGS)/4_cts.log,\
+	  $(TOP_TREE_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl)
+	@grep -h "^4_cts\|^clock trunk\|^ctrl_clk" $(TOP_LOGS)/4_cts.log
+
+# Global route with repair, detailed route and fill
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/route.tcl)
+	@$(call run_logged,$(TOP_LOGS)/5_route.log,\
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/route.tcl)
+	@grep -h "^5_1" $(TOP_LOGS)/5_route.log
+
+# Extraction, netlist, DEF and GDS with the partitions' layout
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
+	@$(call run_logged,$(TOP_LOGS)/6_final.log,\
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/final.tcl)
+	@grep -h "^6_final" $(TOP_LOGS)/6_final.log
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(or $(PARTITION_BUILD),build/bvh_partition)/6_final.gds
+	@$(call run_logged,$(TOP_LOGS)/6_gds.log,\
+	  $(call write_gds,$(TOP_BUILD),bvh_top,$(PARTITION_VIEWS)/bvh_partition.lef,$(or $(PARTITION_BUILD),build/bvh_partition)/6_final.gds))
 
 # Constraints, partitions and supplies on the globally placed top
 top-ci: $(TOP_BUILD)/3_1_global.odb

@@ -28,9 +28,15 @@ set file [open $model_sdc w]
 puts $file [join $lines \n]
 close $file
 
-read_constraints $model_sdc
-set_wire_parasitics
-estimate_parasitics -placement
+if {[file exists $build_dir/$::env(STAGE).spef]} {
+    read_spef $build_dir/$::env(STAGE).spef
+    set ::clock_tree_built 1
+    read_constraints $model_sdc
+} else {
+    read_constraints $model_sdc
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 if {$corner eq "ss"} {

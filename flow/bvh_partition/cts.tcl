@@ -1,0 +1,53 @@
+# bvh_partition clock tree from the spine-edge clock pin, then hold and setup repair
+
+set here [file dirname [info script]]
+source $here/config.tcl
+source $here/../common/load.tcl
+source $here/../common/clock.tcl
+
+load_stage 3_2_place
+read_views
+read_constraints $sdc_file $free_ports
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Clock gates
+# Synthesis maps every gate to the smallest ICG. Each drives a subtree of
+# its own, so a stronger gate takes a level or two off the deepest paths.
+foreach inst [cells_of_master ICG*] {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+}
+
+# Tree
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which the SDC
+# finds only once the tree exists, so it is read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file $free_ports
+scan_reorder $scan_in_port scan_chain_%d_out_buffer $scan_chains
+balance_leaves $clock_delay_buffer $clock_delay_step $clock_balance_percentile 3
+
+# Repair on the built tree
+estimate_parasitics -placement
+report_clock_tree $build_dir/reports/4_cts.clock.rpt
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_tree $build_dir/reports/4_cts.clock_repaired.rpt
+report_stage 4_cts
+save_stage 4_cts

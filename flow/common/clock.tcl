@@ -1,0 +1,193 @@
+# Clock tree settings and helpers shared by both levels
+
+# LVT buffers for every tree, since the tree sets the insertion budget
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Memory clock pins, taken off their nets before the tree is built.
+# Returns {instance pin net} for each, to put back with attach_macro_clocks.
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "clk"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            lappend detached [list $inst [$mterm getName] $net]
+            $iterm disconnect
+        }
+    }
+    puts "detach_macro_clocks: [llength $detached] memory clock pins"
+    return $detached
+}
+
+# Each memory clock pin goes back on the net that fed it: the output of its
+# own clock gate, which the tree now clocks like any register.
+proc attach_macro_clocks {detached} {
+    foreach item $detached {
+        lassign $item inst pin net
+        [$inst findITerm $pin] connect $net
+    }
+    puts "attach_macro_clocks: [llength $detached] memory clock pins"
+}
+
+# Latency and skew of every clock, both corners
+proc report_clock_tree {file} {
+    set channel [open $file w]
+    close $channel
+    report_clock_latency -include_internal_latency -digits 1 >> $file
+    report_clock_skew -setup -include_internal_latency -digits 1 >> $file
+    report_clock_skew -hold -include_internal_latency -digits 1 >> $file
+    puts "report_clock_tree: $file"
+}
+
+# Scan flops of a chain, in order, from the net that feeds its first SI
+proc trace_chain {first_net} {
+    set flops {}
+    set net $first_net
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $flops
+        }
+        if {[llength $flops] > 100000} {
+            error "scan chain from [$first_net getName] does not end"
+        }
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+}
+
+# Scan chains reordered once the tree is built: each chain keeps its flops,
+# but takes them leaf net by leaf net, so that neighbours in a chain share a
+# clock buffer and the shift paths need few hold buffers.
+proc scan_reorder {in_port out_buffer_pattern chains {first_chain 0}} {
+    set block [ord::get_db_block]
+    for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+        set port_net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+        set first_net $port_net
+        # Past the port buffer, if there is one
+        foreach iterm [$port_net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+                set first_net [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set flops [trace_chain $first_net]
+        set out_buffer [$block findInst [string map [list %d $chain] $out_buffer_pattern]]
+        if {$out_buffer eq "NULL" || [llength $flops] == 0} {
+            error "chain $chain: no flops or no output buffer"
+        }
+        if {[[[lindex $flops end] findITerm QN] getNet] ne [[$out_buffer findITerm A] getNet]} {
+            error "chain $chain does not end on its output buffer"
+        }
+
+        # Leaf groups in the order of their first flop, flops in chain order within
+        set groups [dict create]
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order {}
+        dict for {leaf members} $groups {
+            lappend order {*}$members
+        }
+
+        # The first stage of a synchronizer never ends a chain
+        set last [lindex $flops end]
+        if {[lindex $order end] ne $last && [lsearch -exact $order $last] >= 0} {
+            set order [lsearch -all -inline -not -exact $order $last]
+            lappend order $last
+        }
+
+        set previous $first_net
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set a [$out_buffer findITerm A]
+        $a disconnect
+        $a connect $previous
+        puts "scan_reorder: chain $chain, [llength $order] flops in [dict size $groups] leaf groups"
+    }
+}
+
+# Latest clock arrival at the sinks of each leaf driver: {driver arrival}
+proc leaf_arrivals {} {
+    set latest [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        if {![dict exists $latest $driver] || [dict get $latest $driver] < $arrival} {
+            dict set latest $driver $arrival
+        }
+    }
+    return $latest
+}
+
+# Leaf balancing
+# The tree builder balances branches behind clock gates against free ones
+# only coarsely, which leaves some leaves 100 ps and more ahead of the rest.
+# Each early leaf gets delay buffers ahead of its driver until it is within
+# one step of the target, the given percentile of the leaves' arrivals.
+proc balance_leaves {buffer step percentile passes} {
+    set inserted 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        set latest [leaf_arrivals]
+        set sorted [lsort -real [dict values $latest]]
+        set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+        set count 0
+        dict for {driver arrival} $latest {
+            set buffers [expr {int(($target - $arrival) / $step)}]
+            if {$buffers < 1} {
+                continue
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            if {$input eq "NULL"} {
+                continue
+            }
+            set pin_name "[$driver getName]/[[$input getMTerm] getName]"
+            for {set index 0} {$index < $buffers} {incr index} {
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] \
+                    -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+                incr inserted
+            }
+            incr count
+        }
+        puts [format "balance_leaves: pass %d, target %.1f ps, spread %.1f to %.1f ps, %d leaves delayed" \
+            $pass $target [lindex $sorted 0] [lindex $sorted end] $count]
+        detailed_placement
+        if {$count == 0} {
+            break
+        }
+    }
+    puts "balance_leaves: $inserted delay buffers"
+}

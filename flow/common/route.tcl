@@ -1,0 +1,52 @@
+# Global and detailed routing of a level after its clock tree (environment: CONFIG)
+
+source $::env(CONFIG)
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 4_cts
+read_views
+set ::clock_tree_built 1
+read_constraints $sdc_file $free_ports
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Global route
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+report_stage 5_1_before_repair
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+global_connect
+
+# Fill goes in ahead of the router, which then keeps its wires clear of the
+# decap cells' shapes.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+save_stage 5_1_global_route
+
+# Detailed route
+detailed_route \
+    -output_drc $build_dir/reports/5_2_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ASAP7's LEFs carry no antenna data, so this only confirms that nothing is flagged.
+check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+
+save_stage 5_route
