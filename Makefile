@@ -23,7 +23,8 @@ help:
 	@echo "make sim          testbench on the RTL, every run (Verilator)"
 	@echo "make ci           what CI runs: lock, design, bench, mutants, flow to global placement, early sign-off"
 	@echo "make model        reference-model self-test, cycle model and Murphi models (outside CI)"
-	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "make checks-bad   the own checks on bad inputs, where each must fail"
 
 # Simulation
 SIM_DIR := $(BUILD)/sim
@@ -42,7 +43,36 @@ sim: $(SIM_DIR)/obj/bench
 -include model/model.mk
 -include flow/bvh_partition/partition.mk
 -include flow/bvh_top/top.mk
+-include scripts/checks.mk
+-include tb/checks.mk
 
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off
+# Every level to GDS, the partition's views one corner a session, then the
+# sign-off command on each level and the project's own checks. A failing
+# item does not stop the rest, and the last line gives the count.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LEVELS := bvh_partition bvh_top
+OWN_CHECKS := scan-shift-partition scan-shift-top four-state check-cells flat-timing
+
+.PHONY: signoff signoff-build checks-bad
+signoff-build: partition-final partition-views top-final
+
+signoff: signoff-build
+	@mkdir -p $(SIGNOFF_OUT); failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: PASS" || \
+	    { echo "$$check: FAIL, see $(SIGNOFF_OUT)/$$check.log"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_LEVELS) $(OWN_CHECKS)) items not passed"; \
+	test $$failed -eq 0
+
+checks-bad: scan-shift-bad four-state-bad check-cells-bad flat-timing-bad

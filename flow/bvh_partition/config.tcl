@@ -53,7 +53,12 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # Placement
-set place_density 0.62
+# At 0.62 the placer packed the exchange and union logic between the leaf
+# and node stores close to full, and global routing could not clear the
+# overflow there. A lower target and a site of padding on each side spread
+# that band over the free rows to the east.
+set place_density 0.50
+set place_padding 1
 
 # Clock tree, repair and routing
 source [file join [file dirname [info script]] closure.tcl]

@@ -39,6 +39,7 @@ balance_leaves $clock_delay_buffer $clock_delay_step $clock_balance_percentile 3
 # Repair on the built tree
 estimate_parasitics -placement
 report_clock_tree $build_dir/reports/4_cts.clock.rpt
+save_stage 4_1_tree
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -12,8 +12,15 @@ set clock_cluster_diameter 40
 set ctrl_meeting_units {u_registers u_reset u_input}
 set ctrl_delay_buffer BUFx4_ASAP7_75t_L
 set ctrl_delay_step 20.0
-set ctrl_delay_limit 16
+set ctrl_delay_limit 40
 set clock_gate_master ICGx3_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 20.0
+set clock_balance_percentile 0.95
+
+# Clock latency inside a partition at SS, the mean of the rising
+# clock_tree_path arcs of its timing view (305 and 366 ps)
+set partition_clock_latency 335.0
 set setup_margin 0
 set hold_margin 8
 set hold_buffer_percent 25

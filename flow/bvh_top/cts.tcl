@@ -98,6 +98,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -dont_use_dummy_load \
     -repair_clock_nets
 detailed_placement
 
@@ -145,8 +146,16 @@ while {$added < $ctrl_delay_limit} {
     estimate_parasitics -placement
 }
 
+# Leaf balancing
+# The builder delays the register tree to meet the partitions' own latency,
+# but the top's gated branches still come out about 100 ps after its free
+# flops. Every leaf, the partitions' clock pins included with the latency
+# inside a partition, is brought to the same arrival.
+balance_leaves $clock_delay_buffer $clock_delay_step $clock_balance_percentile 3 $partition_clock_latency
+
 # Repair on the built trees
 report_clock_tree $build_dir/reports/4_cts.clock.rpt
+save_stage 4_1_tree
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -50,31 +50,70 @@ proc report_clock_tree {file} {
     puts "report_clock_tree: $file"
 }
 
-# Scan flops of a chain, in order, from the net that feeds its first SI
-proc trace_chain {first_net} {
+# Next scan link from a net: the flop whose SI it feeds, or the chain's
+# output buffer, searched through the buffers that repair put in. Returns
+# {instance buffers}, or {} at a dead end.
+proc next_scan_link {net depth} {
+    set through {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+            return [list $inst {}]
+        }
+        if {[string match scan_chain_*_out_buffer [$inst getName]]} {
+            return [list $inst {}]
+        }
+        if {[string match BUF* $master]} {
+            lappend through $inst
+        }
+    }
+    if {$depth > 0} {
+        foreach buffer $through {
+            set found [next_scan_link [[$buffer findITerm Y] getNet] [expr {$depth - 1}]]
+            if {[llength $found]} {
+                lassign $found inst buffers
+                return [list $inst [concat [list $buffer] $buffers]]
+            }
+        }
+    }
+    return {}
+}
+
+# Scan flops of a chain, in order, from the net that feeds its first SI.
+# Buffers met on the way are collected in the named variable. Returns the
+# flops and the instance that ends the chain.
+proc trace_chain {first_net buffers_name} {
+    upvar $buffers_name buffers
+    set buffers {}
     set flops {}
     set net $first_net
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-                set next [$iterm getInst]
-            }
+        set found [next_scan_link $net 8]
+        if {![llength $found]} {
+            return [list $flops ""]
         }
-        if {$next eq ""} {
-            return $flops
+        lassign $found inst path
+        lappend buffers {*}$path
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            return [list $flops $inst]
         }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
         if {[llength $flops] > 100000} {
             error "scan chain from [$first_net getName] does not end"
         }
-        lappend flops $next
-        set net [[$next findITerm QN] getNet]
     }
 }
 
 # Scan chains reordered once the tree is built: each chain keeps its flops,
 # but takes them leaf net by leaf net, so that neighbours in a chain share a
-# clock buffer and the shift paths need few hold buffers.
+# clock buffer and the shift paths need few hold buffers. Buffers that
+# repair put into the old links go, and repair after the tree buffers the
+# new links as it needs.
 proc scan_reorder {in_port out_buffer_pattern chains {first_chain 0}} {
     set block [ord::get_db_block]
     for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
@@ -87,12 +126,12 @@ proc scan_reorder {in_port out_buffer_pattern chains {first_chain 0}} {
                 set first_net [[[$iterm getInst] findITerm Y] getNet]
             }
         }
-        set flops [trace_chain $first_net]
+        lassign [trace_chain $first_net buffers] flops end
         set out_buffer [$block findInst [string map [list %d $chain] $out_buffer_pattern]]
         if {$out_buffer eq "NULL" || [llength $flops] == 0} {
             error "chain $chain: no flops or no output buffer"
         }
-        if {[[[lindex $flops end] findITerm QN] getNet] ne [[$out_buffer findITerm A] getNet]} {
+        if {$end ne $out_buffer} {
             error "chain $chain does not end on its output buffer"
         }
 
@@ -106,12 +145,10 @@ proc scan_reorder {in_port out_buffer_pattern chains {first_chain 0}} {
             lappend order {*}$members
         }
 
-        # The first stage of a synchronizer never ends a chain
+        # The last flop stays last, since the stitching chose it to end the chain
         set last [lindex $flops end]
-        if {[lindex $order end] ne $last && [lsearch -exact $order $last] >= 0} {
-            set order [lsearch -all -inline -not -exact $order $last]
-            lappend order $last
-        }
+        set order [lsearch -all -inline -not -exact $order $last]
+        lappend order $last
 
         set previous $first_net
         foreach inst $order {
@@ -123,16 +160,32 @@ proc scan_reorder {in_port out_buffer_pattern chains {first_chain 0}} {
         set a [$out_buffer findITerm A]
         $a disconnect
         $a connect $previous
-        puts "scan_reorder: chain $chain, [llength $order] flops in [dict size $groups] leaf groups"
+
+        # Chain buffers left without loads
+        set removed 0
+        foreach buffer [lreverse $buffers] {
+            set output [[$buffer findITerm Y] getNet]
+            if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+        puts "scan_reorder: chain $chain, [llength $order] flops in [dict size $groups] leaf groups, $removed buffers removed"
     }
 }
 
-# Latest clock arrival at the sinks of each leaf driver: {driver arrival}
-proc leaf_arrivals {} {
+# Latest clock arrival at the sinks of each leaf driver: {driver arrival}.
+# A hardened block's clock pin counts with the latency inside the block.
+proc leaf_arrivals {block_latency} {
     set latest [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        set net [[sta::sta_to_db_pin $pin] getNet]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            set arrival [expr {$arrival + $block_latency}]
+        }
+        set net [$iterm getNet]
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -154,11 +207,11 @@ proc leaf_arrivals {} {
 # only coarsely, which leaves some leaves 100 ps and more ahead of the rest.
 # Each early leaf gets delay buffers ahead of its driver until it is within
 # one step of the target, the given percentile of the leaves' arrivals.
-proc balance_leaves {buffer step percentile passes} {
+proc balance_leaves {buffer step percentile passes {block_latency 0}} {
     set inserted 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         estimate_parasitics -placement
-        set latest [leaf_arrivals]
+        set latest [leaf_arrivals $block_latency]
         set sorted [lsort -real [dict values $latest]]
         set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
         set count 0

@@ -28,9 +28,13 @@ set file [open $model_sdc w]
 puts $file [join $lines \n]
 close $file
 
+# From the clock tree on, the clocks are propagated, and a routed stage
+# brings its extracted parasitics.
+if {$::env(STAGE) ni {3_1_global 3_2_place}} {
+    set ::clock_tree_built 1
+}
 if {[file exists $build_dir/$::env(STAGE).spef]} {
     read_spef $build_dir/$::env(STAGE).spef
-    set ::clock_tree_built 1
     read_constraints $model_sdc
 } else {
     read_constraints $model_sdc
