@@ -56,11 +56,15 @@ $(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/3_2_place.odb $(PARTITION_SETUP
 	  $(PARTITION_ENV) $(OPENROAD) $(PARTITION_FLOW)/cts.tcl)
 	@grep -h "^4_cts" $(PARTITION_LOGS)/4_cts.log
 
-# Global route with repair, detailed route and fill
-$(PARTITION_BUILD)/5_route.odb: $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/route.tcl)
-	@$(call run_logged,$(PARTITION_LOGS)/5_route.log,\
-	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/route.tcl)
-	@grep -h "^5_1" $(PARTITION_LOGS)/5_route.log
+# Global route with repair and fill, then detailed route
+$(PARTITION_BUILD)/5_1_global_route.odb: $(PARTITION_BUILD)/4_cts.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/global_route.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/5_1_global_route.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/global_route.tcl)
+	@grep -h "^5_1" $(PARTITION_LOGS)/5_1_global_route.log
+
+$(PARTITION_BUILD)/5_route.odb: $(PARTITION_BUILD)/5_1_global_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/detail_route.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/5_2_route.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/detail_route.tcl)
 
 # Extraction, netlist, DEF and GDS
 $(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/final.tcl)

@@ -90,11 +90,15 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place.odb $(TOP_SETUP) $(TOP_CLOSURE) $
 	  $(TOP_TREE_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl)
 	@grep -h "^4_cts\|^clock trunk\|^ctrl_clk" $(TOP_LOGS)/4_cts.log
 
-# Global route with repair, detailed route and fill
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/route.tcl)
-	@$(call run_logged,$(TOP_LOGS)/5_route.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/route.tcl)
-	@grep -h "^5_1" $(TOP_LOGS)/5_route.log
+# Global route with repair and fill, then detailed route
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/global_route.tcl)
+	@$(call run_logged,$(TOP_LOGS)/5_1_global_route.log,\
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/global_route.tcl)
+	@grep -h "^5_1" $(TOP_LOGS)/5_1_global_route.log
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/detail_route.tcl)
+	@$(call run_logged,$(TOP_LOGS)/5_2_route.log,\
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/detail_route.tcl)
 
 # Extraction, netlist, DEF and GDS with the partitions' layout
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)

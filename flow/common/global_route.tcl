@@ -1,4 +1,4 @@
-# Global and detailed routing of a level after its clock tree (environment: CONFIG)
+# Global routing of a level after its clock tree, with repair and fill (environment: CONFIG)
 
 source $::env(CONFIG)
 source [file join [file dirname [info script]] load.tcl]
@@ -37,16 +37,3 @@ check_placement
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 save_stage 5_1_global_route
-
-# Detailed route
-detailed_route \
-    -output_drc $build_dir/reports/5_2_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -droute_end_iter 64 \
-    -verbose 1
-
-# ASAP7's LEFs carry no antenna data, so this only confirms that nothing is flagged.
-check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
-
-save_stage 5_route

@@ -1,0 +1,20 @@
+# Detailed routing of a level (environment: CONFIG)
+
+source $::env(CONFIG)
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 5_1_global_route
+read_views
+set ::clock_tree_built 1
+read_constraints $sdc_file $free_ports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+detailed_route \
+    -output_drc $build_dir/reports/5_2_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ASAP7's LEFs carry no antenna data, so this only confirms that nothing is flagged.
+check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+
+save_stage 5_route
