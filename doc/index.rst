@@ -11,3 +11,4 @@ by Morton key, at 800 MHz on ASAP7 without the SLVT mask.
    interface
    integration
    design_review
+   checks
