@@ -7,7 +7,7 @@ set clock_gate_master ICGx3_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step 15.0
+set clock_delay_step 25.0
 set clock_balance_percentile 0.95
 set setup_margin 0
 set hold_margin 8

@@ -11,11 +11,11 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set ctrl_meeting_units {u_registers u_reset u_input}
 set ctrl_delay_buffer BUFx4_ASAP7_75t_L
-set ctrl_delay_step 20.0
+set ctrl_delay_step 26.0
 set ctrl_delay_limit 40
 set clock_gate_master ICGx3_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step 20.0
+set clock_delay_step 28.0
 set clock_balance_percentile 0.95
 
 # Clock latency inside a partition at SS, the mean of the rising

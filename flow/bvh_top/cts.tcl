@@ -131,17 +131,18 @@ proc mean_arrival {clock} {
     }
     return [expr {$total / $count}]
 }
+# Each round inserts as many buffers as the gap needs at the step's delay,
+# then measures again.
 set added 0
-while {$added < $ctrl_delay_limit} {
+for {set round 0} {$round < 3} {incr round} {
     set gap [expr {[mean_arrival core_clk] - [mean_arrival ctrl_clk]}]
     puts [format "ctrl_clk latency gap %.1f ps after %d delay buffers" $gap $added]
-    if {$gap < $ctrl_delay_step} {
+    set count [expr {int($gap / $ctrl_delay_step)}]
+    if {$count < 1 || $added + $count > $ctrl_delay_limit} {
         break
     }
-    set ctrl_net [[$block findBTerm ctrl_clk] getNet]
-    insert_buffer -buffer_cell $ctrl_delay_buffer -net [$ctrl_net getName] \
-        -buffer_name ctrl_clk_delay_$added -net_name ctrl_clk_delay_net_$added
-    incr added
+    insert_root_delay [[$block findBTerm ctrl_clk] getNet] $ctrl_delay_buffer $count ctrl_clk_delay
+    incr added $count
     detailed_placement
     estimate_parasitics -placement
 }

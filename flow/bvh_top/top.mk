@@ -119,3 +119,9 @@ top-ci: $(TOP_BUILD)/3_1_global.odb
 top-image: $(TOP_BUILD)/3_2_place.odb
 	@$(call run_logged,$(TOP_LOGS)/image.log,\
 	  $(TOP_ENV) STAGE=3_2_place IMAGE=runs/bvh_top_placed.png $(OPENROAD) $(TOP_FLOW)/picture.tcl)
+
+# Bump feed points for the top's IR analysis, printed in the form that
+# signoff/bvh_top.toml holds at its end
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP_BUILD)/2_floorplan.odb
+	@ODB=$< PITCH=50 openroad -no_init -no_splash -exit scripts/bump_sources.tcl 2>/dev/null | sed -n '/^# Bump feed/,$$p'

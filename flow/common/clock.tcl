@@ -205,15 +205,21 @@ proc leaf_arrivals {block_latency} {
 # Leaf balancing
 # The tree builder balances branches behind clock gates against free ones
 # only coarsely, which leaves some leaves 100 ps and more ahead of the rest.
-# Each early leaf gets delay buffers ahead of its driver until it is within
-# one step of the target, the given percentile of the leaves' arrivals.
+# The target is the given percentile of the leaves' arrivals, fixed on the
+# first pass. Each early leaf gets delay buffers ahead of its driver, one per
+# step short of the target, so a leaf never passes it. The step must not be
+# less than one buffer's delay, or the leaves overshoot.
 proc balance_leaves {buffer step percentile passes {block_latency 0}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
     set inserted 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         estimate_parasitics -placement
         set latest [leaf_arrivals $block_latency]
         set sorted [lsort -real [dict values $latest]]
-        set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+        if {$pass == 0} {
+            set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+        }
         set count 0
         dict for {driver arrival} $latest {
             set buffers [expr {int(($target - $arrival) / $step)}]
@@ -227,20 +233,66 @@ proc balance_leaves {buffer step percentile passes {block_latency 0}} {
             if {$input eq "NULL"} {
                 continue
             }
-            set pin_name "[$driver getName]/[[$input getMTerm] getName]"
+            set net [$input getNet]
+            $input disconnect
+            set origin [$driver getLocation]
             for {set index 0} {$index < $buffers} {incr index} {
-                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] \
-                    -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+                set buffer_inst [odb::dbInst_create $block $master clock_delay_$inserted]
+                [$buffer_inst findITerm A] connect $net
+                set net [odb::dbNet_create $block clock_delay_net_$inserted]
+                $net setSigType CLOCK
+                [$buffer_inst findITerm Y] connect $net
+                $buffer_inst setLocation {*}$origin
+                $buffer_inst setPlacementStatus PLACED
                 incr inserted
             }
+            $input connect $net
             incr count
         }
         puts [format "balance_leaves: pass %d, target %.1f ps, spread %.1f to %.1f ps, %d leaves delayed" \
             $pass $target [lindex $sorted 0] [lindex $sorted end] $count]
+        global_connect
         detailed_placement
         if {$count == 0} {
             break
         }
     }
+    estimate_parasitics -placement
     puts "balance_leaves: $inserted delay buffers"
+}
+
+# A chain of buffers at the root of a net: every load of the net moves to
+# the chain's end
+proc insert_root_delay {net buffer count prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set origin {0 0}
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set origin [list [$box xMin] [$box yMin]]
+    }
+    set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+    for {set index 0} {$index < $count} {incr index} {
+        set name ${prefix}_[expr {$existing + $index}]
+        set buffer_inst [odb::dbInst_create $block $master $name]
+        [$buffer_inst findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer_inst findITerm Y] connect $net
+        $buffer_inst setLocation {*}$origin
+        $buffer_inst setPlacementStatus PLACED
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    global_connect
 }
