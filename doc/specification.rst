@@ -719,6 +719,45 @@ RTL freeze from the partition's measured area.
        2.16
      - 308.88
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+At freeze we set the outline from the partition as measured after its clock
+tree, hold repair and global route (run partition-route-1), not from the
+synthesis estimate. The partition then holds 34,382 standard cells of
+6,158.9 um2, 78.9 um2 of taps and 4,494.3 um2 of memories, 10,732 um2 in all,
+which is 56.4% of its 158.87 x 119.88 um core. At 53% it needs a core of
+20,249 um2. We keep the height, which the memory pairs and the pin band set,
+and widen the core to 168.91 um (3,128 sites), so the partition becomes
+171.072 x 124.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - Partition width
+     - core 168.912, margins 2 x 1.08
+     - 171.072
+   * - Partition height
+     - core 119.88, margins 2 x 2.16
+     - 124.2
+   * - Top width
+     - margin 2.052, west column 28.044, column pitch 3 x 183.024 (partition
+       plus an 11.952 um channel), last partition 171.072, east column 28.0
+       rounded up to the site, margin 2.052
+     - 780.300
+   * - Top height
+     - margin 2.16, two rows 2 x 124.2, spine 56.16, margin 2.16
+     - 308.88
+
+The outline is 780.300 x 308.88 um (2.53 to 1) and die_area_um2 is 241,019.
+The spine keeps its planned 56.16 um, since the top's global route, which
+would measure it, has not run on the frozen netlist. The flow still builds
+the trial outline of 161.028 x 124.2 um for the partition until the
+partition's floorplan takes the new width.
+
 The north row holds P0 to P3 from west to east, mirrored (MX) so that their
 pin edge faces the spine. The south row holds P4 to P7 from east to west,
 unmirrored, with the pin edge facing the spine. The ring then runs from P7

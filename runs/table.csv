@@ -5,3 +5,14 @@ bvh_partition global placement,0.086,0,-0.006,1.0% tiles,,9737,partition-place-2
 bvh_partition placement,0.089,0,-0.006,,,9808,partition-place-2
 bvh_top global placement,-0.105,-0.500,0.006,,,8242,top-place-1
 bvh_top placement,0.005,0,0.006,,,8358,top-place-1
+bvh_partition clock tree (default builder; hold repair stopped at 4782 buffers),,,,,,,partition-cts-1
+bvh_partition clock tree (balanced leaves; SDC read before the tree; 8542 hold buffers stopped),,,,,,,partition-cts-2
+bvh_partition clock tree,0.022,0,0.007,,,,partition-cts-3
+bvh_partition global route (density 0.62; not converged after 30 min),,,,not cleared,,,partition-route-0
+bvh_partition placement,0.032,0,-0.005,,,9812,partition-place-3
+bvh_partition clock tree,0.021,0,0.006,,,10724,partition-cts-4
+bvh_partition global route,0.013,0,0.004,0,,10732,partition-route-1
+bvh_top global placement (chains by x),-0.860,-3.242,0.004,,,9687,top-place-2
+bvh_top placement (chains in bands),-0.037,-0.039,0.004,,,9688,top-place-3
+bvh_top clock tree (balancing overshoot; 22363 delay buffers),,,,,,,top-cts-1
+bvh_top clock tree (4757 delay buffers; hold repair stopped at 15169 buffers),,,,,,,top-cts-2

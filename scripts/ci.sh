@@ -42,8 +42,8 @@ background() {
     started[$name]=$SECONDS
     ( "$@" >"$out/$name.log" 2>&1; echo $? >"$out/$name.status" ) &
 }
-background function_partition signoff run signoff/bvh_partition.toml -j 3 --only lock,design,bench,mutants --out $out/signoff_partition
-background function_top signoff run signoff/bvh_top.toml -j 3 --only lock,design,bench,mutants --out $out/signoff_top
+background function_partition signoff run signoff/bvh_partition.toml -j 3 --only lock,design,bench,coverage,mutants --out $out/signoff_partition
+background function_top signoff run signoff/bvh_top.toml -j 3 --only lock,design,bench,coverage,mutants --out $out/signoff_top
 
 # Models
 step model_self_test python3 model/bvh_reference.py --self-test

@@ -9,6 +9,20 @@ set ::clock_tree_built 1
 read_constraints $sdc_file $free_ports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# Non-default rules
+# The tree builder gave its upper clock nets double spacing. With those and
+# the fill in place, the partition's first detailed route took 15 minutes for
+# each tenth of its first pass; without them it took under two.
+remove_fillers
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "detail_route: non-default rules taken off $cleared nets"
+
 detailed_route \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -droute_end_iter 64 \
@@ -16,5 +30,11 @@ detailed_route \
 
 # ASAP7's LEFs carry no antenna data, so this only confirms that nothing is flagged.
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+
+# Fill after routing, without decap cells, whose shapes could break spacing
+# to the wires
+filler_placement $route_filler_cells
+global_connect
+check_placement
 
 save_stage 5_route

@@ -28,12 +28,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 global_connect
 
-# Fill goes in ahead of the router, which then keeps its wires clear of the
-# decap cells' shapes.
-filler_placement $filler_cells
-global_connect
-check_placement
-
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 save_stage 5_1_global_route

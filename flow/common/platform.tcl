@@ -90,3 +90,6 @@ foreach vt $cell_vts {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# Fill put in after routing has no decap cells
+set route_filler_cells [lsearch -all -inline -not -glob $filler_cells DECAP*]

@@ -16,29 +16,34 @@ rows around the spine, the north row mirrored, power-only channels in
 yellow, the west column at the left and the output stage at the right. The
 placed partition is in runs/bvh_partition_placed.png.
 
-**Status: not signed off.** The RTL is complete at full size and passes its
-testbench. Both levels are synthesized and placed on their designed
-floorplans. Clock trees, routing, GDS and the full sign-off run are not done
-yet, so most targets below have no measured figure.
+**Status: not signed off.** The RTL is complete at full size, passes its
+testbench with 100% line and branch coverage, and is frozen at commit
+fc939c2. Both levels are synthesized, placed with their scan chains and
+given clock trees. The partition is through global route with no overflow
+and was in detailed route at the end of this pass; the top's clock tree is
+built but its hold repair stops at the buffer limit. No level has GDS yet,
+so `signoff run` has not run on the layout checks, and most targets below
+have no final figure.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,382 (random keys), 2,723 (deepest crossing chain) | testbench `+test=workload`, `+test=deep` in `signoff run --only bench`, commit f0e6930 |
-| Same, cycle model | 150 cycles of margin | 2,371 worst random, 2,709 deepest chain | `python3 model/cycle_model.py`, runs/model.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | placed, ideal clocks: partition +88.9 ps, top +5.2 ps | partition-place-2, top-place at commit fc939c2 (runs/table.csv) |
-| Hold at SS and FF | slack at least 0 | not repaired before the clock tree | open |
-| No SLVT instance at any level | none | none: the platform copy holds no SLVT view | `flow/setup_platform.sh --check` |
-| RVT share of standard cells, each level | at least 30% | partition 92% (synthesis), top 96% (synthesis) | partition-synth, top-synth |
-| Clock insertion delay across the hierarchy | at most 595 ps | no clock tree yet | open |
-| Clock skew across the hierarchy | at most 100 ps | no clock tree yet | open |
-| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | in the SDC; early sign-off of the SDC passes at the partition | open at the top |
-| Outline | about 2.5 to 1 | partition 161.0 x 124.2 um; top 740.0 x 308.9 um (2.4 to 1) | partition-place-2, top-place |
-| Partition utilization | 53% at start | 50.9% at floorplan (52.2% with hold buffers) | partition-place-2 |
+| 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,382 (random keys), 2,723 (deepest crossing chain) | testbench `+test=workload`, `+test=deep` in `signoff run --only bench` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +12.8 ps at global route (estimated parasitics); top not repaired | partition-route-1, runs/table.csv |
+| Hold at SS and FF | slack at least 0 | partition +4.0 ps at global route (8 ps margin); top repair stopped at 15,169 buffers | partition-route-1, top-cts-2 |
+| No SLVT instance at any level | none | none: partition and top placed, 0 SLVT cells | `make check-cells` on the placed databases |
+| RVT share of standard cells, each level | at least 30% | partition 97.4%, top 99.5% (placed) | `make check-cells` on the placed databases |
+| Clock insertion delay across the hierarchy | at most 595 ps | partition about 400 ps inside; top 1,112 to 1,331 ps at its leaves | partition-cts-4, top-cts-2 (runs/top_clock.rst) |
+| Clock skew across the hierarchy | at most 100 ps | partition leaves within about 50 ps; top about 220 ps | partition-cts-4, top-cts-2 |
+| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | in the SDC; not judged after the tree yet | open |
+| Outline | about 2.5 to 1 | at freeze 780.300 x 308.88 um (2.53 to 1), die_area_um2 241,019, from the partition measured at 56.4% | partition-route-1, specification "Outline at RTL freeze" |
+| Partition utilization | 53% at start | 56.4% measured after tree and hold repair in the trial outline | partition-route-1 |
+| Channels between partitions | at most 12 um | 11.952 um | top floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
-| Static IR drop | 0.5% partition, 1.5% top | no routed grid yet | open |
-| Cells | partition 48,000, top 32,000 ceilings | partition 27,344, top 43,423 at synthesis | partition-synth, top-synth |
+| Static IR drop | 0.5% partition, 1.5% top | not run: no routed database | open |
+| Cells | partition 48,000, top 32,000 ceilings | partition 34,382 after the tree; top 46,526 placed, over its ceiling | partition-route-1, check-cells |
+| RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
 The memory views of the kit are typical-only, so every figure on a path into
 or out of a fakeram or fakeregfile is an estimate.
@@ -53,7 +58,7 @@ Verilator, Python 3 and the `signoff` command, the project's sign-off. Only a
 The test command that CI runs is `make ci`. It runs:
 
 * the reference model's self-test,
-* `signoff run --only lock,design,bench,mutants` on both levels,
+* `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 * the partition flow through global placement, which fails on an
   unconstrained endpoint, an SDC name that matches nothing, an illegal macro
   or an unconnected supply pin, and `scripts/check_floorplan.tcl` on the
@@ -85,16 +90,28 @@ checkout.
 | runs/ | run table and records |
 | tests/cases/ | test inputs that the project writes |
 
+## Project checks
+
+Four targets that `signoff` does not measure have checks of their own
+(doc/checks.rst): `make scan-shift-partition scan-shift-top four-state
+check-cells flat-timing`, and `make checks-bad` runs each on a spoiled input,
+where it must fail. On the placed databases the scan shift passed on all 43
+chains, the four-state run passed and check-cells passed. Flat timing has
+nothing to judge before both levels are routed. `make signoff` builds every
+level to GDS and runs `signoff run` on each level and these checks.
+
 ## Open items
 
-See `signoff/pending` and the run records. In short: clock tree synthesis,
-routing, GDS, hand-off views, IR analysis, the full sign-off run, coverage,
-the scan shift simulation and the flat-timing, RVT and SLVT scripts are not
-done yet, and the RTL is not frozen. Also open:
+See `signoff/pending` and the run records in runs/. In short:
 
-* the top synthesizes to 43,423 cells, 2.7 times its 16,000 plan, mostly in
-  the merge and ring buffers (runs/node_credits.rst),
+* the partition's detailed route, GDS and hand-off views, and then the top's
+  hold repair, routing and GDS, are not done, so `signoff run` has not run
+  on timing, layout, IR, DRC or LVS at either level,
+* clock latency is about twice the 595 ps target at the top and the top's
+  skew about 220 ps (runs/top_clock.rst); an H-tree of our own is next,
+* the top places 46,526 cells of its own against a 32,000 ceiling, mostly
+  merge and ring buffers (runs/node_credits.rst),
 * the merge path duplicates a node when NODE_CREDITS is 3, a depth that is
   not used,
-* hold is not repaired before the clock tree,
-* the top's mutants (25 of 30) are below their bar.
+* the top's mutants stand at 25 of 30 against a bar of 26 (signoff/pending),
+* the full top scan shift simulation takes about 25 minutes.
