@@ -7,7 +7,7 @@ source $here/../common/clock.tcl
 
 load_stage 3_2_place
 read_views
-read_constraints $sdc_file $free_ports
+read_constraints $sdc_file $free_ports 1
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -32,7 +32,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds only once the tree exists, so it is read again.
 set ::clock_tree_built 1
-read_constraints $sdc_file $free_ports
+read_constraints $sdc_file $free_ports 1
 scan_reorder $scan_in_port scan_chain_%d_out_buffer $scan_chains
 balance_leaves $clock_delay_buffer $clock_delay_step $clock_balance_percentile 3
 

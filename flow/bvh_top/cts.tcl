@@ -7,7 +7,7 @@ source flow/common/clock.tcl
 
 load_stage 3_2_place
 read_views
-read_constraints $sdc_file $free_ports
+read_constraints $sdc_file $free_ports 1
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -105,7 +105,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds only once the tree exists, so it is read again.
 set ::clock_tree_built 1
-read_constraints $sdc_file $free_ports
+read_constraints $sdc_file $free_ports 1
 scan_reorder $scan_in_port scan_chain_%d_out_buffer $scan_chains $scan_first_chain
 estimate_parasitics -placement
 report_clock_tree $build_dir/reports/4_cts.clock_built.rpt

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 5_1_global_route
 read_views
 set ::clock_tree_built 1
-read_constraints $sdc_file $free_ports
+read_constraints $sdc_file $free_ports 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Non-default rules

@@ -57,10 +57,12 @@ proc save_stage {name} {
 # path it meant then goes unconstrained. Every STA warning while the SDC is
 # read stops the stage. Ports in free_ports lose their case analysis, so
 # that the flow times and repairs the paths that only test modes use (the
-# scan inputs of the flops). Paths from those ports themselves are left
-# out, setup and hold, because they switch only between modes and sign-off
-# holds them by case analysis in each.
-proc read_constraints {sdc {free_ports {}}} {
+# scan inputs of the flops). Setup from those ports themselves is left out,
+# because they switch only between modes and sign-off holds them by case
+# analysis in each. From the clock tree on (hold_exempt 1), hold from them is
+# left out too, or hold repair buffers every SE pin; before it the paths stay
+# timed, so that no endpoint reads as unconstrained.
+proc read_constraints {sdc {free_ports {}} {hold_exempt 0}} {
     utl::teeStringBegin
     set failed [catch {read_sdc $sdc} message]
     set log [utl::teeStringEnd]
@@ -74,7 +76,9 @@ proc read_constraints {sdc {free_ports {}}} {
     foreach port $free_ports {
         unset_case_analysis [get_ports $port]
         set_false_path -setup -from [get_ports $port]
-        set_false_path -hold -from [get_ports $port]
+        if {$hold_exempt} {
+            set_false_path -hold -from [get_ports $port]
+        }
     }
     global dont_use_cells
     set_dont_use $dont_use_cells
