@@ -65,13 +65,18 @@ The test command that CI runs is `make ci`. It runs:
   placed design (and once on a spoiled copy, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME passed all eleven steps in
-27 minutes, most of it the top's mutant runs (1,544 s), which run beside the
-flow. The top's mutants stand at 25 of 30 against a bar of 26 and are listed
-in `signoff/pending`, so that check reports OPEN.
+A rehearsal on a clean clone with an empty HOME at this pass took about 30
+minutes, most of it the two levels' function runs (1,314 s), which run beside
+the flow. It failed the partition's stage check on 9,560 SE pins left
+unconstrained by a hold exception from `scan_en`. With that exception
+limited to the stages from the clock tree on, the partition flow and its
+early sign-off passed again on the clean clone. The top's mutants stand at 25
+of 30 against a bar of 26 and are listed in `signoff/pending`, so that check
+reports OPEN.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
-`make partition-place`, `make partition-views`, `make top-place`. Build
+`make partition-route`, `make partition-final`, `make partition-views`,
+`make top-cts`, `make top-final`, `make signoff`, `make checks-bad`. Build
 results go to `build/`, which should be a link to a folder outside the
 checkout.
 
