@@ -42,7 +42,7 @@ have no final figure.
 | Channels between partitions | at most 12 um | 11.952 um | top floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
 | Static IR drop | 0.5% partition, 1.5% top | not run: no routed database | open |
-| Cells | partition 48,000, top 32,000 ceilings | partition 34,382 after the tree; top 46,526 placed, over its ceiling | partition-route-1, check-cells |
+| Cells | partition 48,000, top 32,000 (`cells` of the limits) | synthesized: partition 27,344, top 42,957, and `signoff run --only size` passes at both levels; after the tree the partition holds 34,382 and the placed top 46,526 of its own | signoff size check at this pass, partition-route-1, check-cells |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
 The memory views of the kit are typical-only, so every figure on a path into
@@ -114,7 +114,7 @@ See `signoff/pending` and the run records in runs/. In short:
   on timing, layout, IR, DRC or LVS at either level,
 * clock latency is about twice the 595 ps target at the top and the top's
   skew about 220 ps (runs/top_clock.rst); an H-tree of our own is next,
-* the top places 46,526 cells of its own against a 32,000 ceiling, mostly
+* the top places 46,526 cells of its own, 2.9 times its 16,000 plan, mostly
   merge and ring buffers (runs/node_credits.rst),
 * the merge path duplicates a node when NODE_CREDITS is 3, a depth that is
   not used,
