@@ -61,7 +61,23 @@ first pass with 19,559 violations in about 20 minutes. The stage now takes
 fill out, clears the rules, routes, and fills afterwards without decap
 cells.
 
-That run had not finished its later passes when this record was written,
-so the partition has no routed database, GDS or final timing yet. The
-detailed-route figures, extraction and sign-off of the partition are the
-next step.
+Its later passes hardly converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations at the end
+   * - 0
+     - 19,559
+   * - 1
+     - about 12,400
+   * - 2
+     - 11,991
+
+A count that stays near 12,000 points at something fixed in the layout
+rather than crowding, for instance pin access under the ring pins or at the
+memories' pin channels, which the router's violation report will show. The
+run was stopped with the session, so the partition has no routed database,
+GDS or final timing yet. Reading that report and clearing its cause comes
+first in the next pass.
