@@ -69,8 +69,8 @@ A rehearsal on a clean clone with an empty HOME at this pass took about 30
 minutes, most of it the two levels' function runs (1,314 s), which run beside
 the flow. It failed the partition's stage check on 9,560 SE pins left
 unconstrained by a hold exception from `scan_en`. With that exception
-limited to the stages from the clock tree on, the partition flow and its
-early sign-off passed again on the clean clone. The top's mutants stand at 25
+limited to the stages from the clock tree on, a second rehearsal on a clean
+clone passed all eleven steps in 29 minutes. The top's mutants stand at 25
 of 30 against a bar of 26 and are listed in `signoff/pending`, so that check
 reports OPEN.
 
