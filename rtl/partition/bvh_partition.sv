@@ -238,6 +238,16 @@ module bvh_partition
   );
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A leaf waiting in cycle t, with the store free for its read in t+1, is
   // offered to C0 in t+2 and must take it unless something of higher priority
   // did or the FIFOs have no room.
@@ -252,7 +262,7 @@ module bvh_partition
   end
 
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(leaf_waited_twice && store_free_after && leaf_admissible && !arrival_valid && !new_valid && !readback_taken))
         else $error("C0 idle while a waiting leaf could have launched");
     end

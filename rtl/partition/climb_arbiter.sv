@@ -158,8 +158,18 @@ module climb_arbiter
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(buffer_push && buffer_full && !take_buffer)) else $error("recirculation buffer overflow");
       assert (node_used - NODE_COUNT_BITS'(release_node) <= NODE_COUNT_BITS'(NODE_FIFO_DEPTH)) else $error("node FIFO reserved beyond its depth");
       assert (ring_used - RING_COUNT_BITS'(release_ring) <= RING_COUNT_BITS'(RING_FIFO_DEPTH)) else $error("ring FIFO reserved beyond its depth");

@@ -254,6 +254,16 @@ module climb_exchange
   );
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic                 previous_write_valid;
   logic [WORD_BITS-1:0] previous_write_word;
 
@@ -263,7 +273,7 @@ module climb_exchange
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       if (c1_access) begin
         assert (c1_park ? !occupancy[c1_slot] : occupancy[c1_slot])
           else $error("node %0d: %s", c1_parent, c1_park ? "occupancy set on a full slot" : "merge on an empty slot");

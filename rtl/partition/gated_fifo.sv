@@ -64,8 +64,18 @@ module gated_fifo #(
   assign full = count == COUNT_BITS'(DEPTH);
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(push && full && !pop)) else $error("push into a full FIFO");
       assert (!(pop && empty)) else $error("pop from an empty FIFO");
     end

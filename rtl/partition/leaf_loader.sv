@@ -359,8 +359,18 @@ module leaf_loader
   assign store_writing = command_enable & command_write;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && arrival) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && arrival) begin
       assert (port_index[INDEX_BITS-1:SLOT_BITS] == segment_id) else $error("leaf %0d dealt to segment %0d", port_index, segment_id);
       assert (!waiting[port_slot]) else $error("leaf %0d dealt while it waits", port_index);
     end

@@ -87,8 +87,18 @@ module node_emitter
   assign node_data[OUT_BOX_LSB +: BOX_BITS] = out_box;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (credits <= CREDIT_BITS'(NODE_CREDITS)) else $error("more node credits returned than sent");
     end
   end

@@ -146,8 +146,18 @@ module ring_port
   );
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since flops power up at random
+  // and the reset register itself may read as released before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(ring_in_valid && port_full && !take_port && !buffer_push)) else $error("ring packet arrived without a credit");
       if (arrival_taken) begin
         assert (arrival_climber[PKT_P_LSB + NODE_BITS +: INDEX_BITS - NODE_BITS] == segment_id)
