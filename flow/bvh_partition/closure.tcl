@@ -19,3 +19,12 @@ set hold_buffer_percent 25
 # tracks were three quarters free overall. With these adjustments global
 # routing ends clean in one pass; M2 keeps the most tracks free for pin access.
 set routing_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.05 M6 0.05}
+
+# ECO on the routed database
+# A gate that drives its flops directly gets a copy for each further group
+# of flops once they span more than this (half perimeter, um). Above 30 um
+# the clock slew at TT passed 60 ps after routing (partition-route-3).
+set clock_gate_split_span 30.0
+
+# Final stage
+set final_stage 5_route

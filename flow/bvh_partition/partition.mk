@@ -12,7 +12,7 @@ PARTITION_SETUP := $(PLATFORM_STAMP) $(FLOW_COMMON) \
   $(call hashed,$(PARTITION_FLOW)/synthesis.tcl $(PARTITION_FLOW)/config.tcl $(PARTITION_SDC))
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
-  partition-cts partition-route partition-final \
+  partition-cts partition-route partition-eco partition-final \
   partition-ci partition-check partition-check-bad partition-image check-floorplan check-floorplan-bad
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
@@ -65,6 +65,16 @@ $(PARTITION_BUILD)/5_1_global_route.odb: $(PARTITION_BUILD)/4_cts.odb $(PARTITIO
 $(PARTITION_BUILD)/5_route.odb: $(PARTITION_BUILD)/5_1_global_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/detail_route.tcl)
 	@$(call run_logged,$(PARTITION_LOGS)/5_2_route.log,\
 	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) flow/common/detail_route.tcl)
+
+# ECO on the routed database: clock gate copies for wide flop groups.
+# Not yet part of the chain to 6_final, since its detailed route stops with
+# DRT-1231 (runs/eco.rst).
+partition-eco: $(PARTITION_BUILD)/5_3_eco.odb
+$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) \
+  $(call hashed,$(PARTITION_FLOW)/closure.tcl $(PARTITION_FLOW)/eco.tcl flow/common/eco.tcl)
+	@$(call run_logged,$(PARTITION_LOGS)/5_3_eco.log,\
+	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(OPENROAD) $(PARTITION_FLOW)/eco.tcl)
+	@grep -h "^eco\|^5_3" $(PARTITION_LOGS)/5_3_eco.log
 
 # Extraction, netlist, DEF and GDS
 $(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/final.tcl)

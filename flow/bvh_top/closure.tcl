@@ -40,3 +40,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Final stage
+set final_stage 5_3_names

@@ -100,8 +100,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_SETUP) $(TOP_C
 	@$(call run_logged,$(TOP_LOGS)/5_2_route.log,\
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/detail_route.tcl)
 
+# Plain names for repair's clones
+$(TOP_BUILD)/5_3_names.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/names.tcl)
+	@$(call run_logged,$(TOP_LOGS)/5_3_names.log,\
+	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) $(TOP_FLOW)/names.tcl)
+
 # Extraction, netlist, DEF and GDS with the partitions' layout
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
 	@$(call run_logged,$(TOP_LOGS)/6_final.log,\
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/final.tcl)
 	@grep -h "^6_final" $(TOP_LOGS)/6_final.log

@@ -3,7 +3,7 @@
 source $::env(CONFIG)
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 5_route
+load_stage $final_stage
 read_views
 
 # Hand-off files
