@@ -6,25 +6,30 @@ CELLS_PARTITION_DB ?= $(or $(BUILD),build)/bvh_partition/$(CHECKED_STAGE).odb
 CELLS_TOP_DB ?= $(or $(BUILD),build)/bvh_top/$(CHECKED_STAGE).odb
 OPENROAD_SERIAL := openroad -threads 1 -exit -no_init -no_splash
 
-# The checks judge the databases as they stand. Their prerequisites are
-# order-only, so that an edit to a flow script never starts the flow from
-# here, while a missing database still stops the check.
+# The checks judge the databases as they stand. Make would bring even an
+# order-only prerequisite up to date and start the flow from an edited
+# source, so the databases are no prerequisites. A missing one stops the
+# check instead.
 .PHONY: check-cells check-cells-bad flat-timing flat-timing-bad flat-always
 flat-always:
 
+need_files = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
 # RVT share and SLVT count of each level
-check-cells: | $(CELLS_PARTITION_DB) $(CELLS_TOP_DB)
+check-cells:
+	@$(call need_files,$(CELLS_PARTITION_DB) $(CELLS_TOP_DB))
 	@mkdir -p $(CHECKS_BUILD)
-	@DATABASES="$|" $(OPENROAD_SERIAL) scripts/check_cells.tcl > $(CHECKS_BUILD)/check_cells.log 2>&1; \
+	@DATABASES="$(CELLS_PARTITION_DB) $(CELLS_TOP_DB)" $(OPENROAD_SERIAL) scripts/check_cells.tcl > $(CHECKS_BUILD)/check_cells.log 2>&1; \
 	  status=$$?; cat $(CHECKS_BUILD)/check_cells.log; exit $$status
 
 # The same check on the partition with one SLVT cell added, then with RVT
 # swapped to LVT until 29.5% is left. Each must fail on its own line.
-check-cells-bad: | $(CELLS_PARTITION_DB) $(CELLS_TOP_DB)
+check-cells-bad:
+	@$(call need_files,$(CELLS_PARTITION_DB) $(CELLS_TOP_DB))
 	@mkdir -p $(CHECKS_BUILD)
 	@for spoil in slvt:slvt_instances lvt:rvt_share; do \
 	  log=$(CHECKS_BUILD)/check_cells_$${spoil%%:*}.log; \
-	  BREAK=$${spoil%%:*} DATABASES="$|" $(OPENROAD_SERIAL) scripts/check_cells.tcl > $$log 2>&1; \
+	  BREAK=$${spoil%%:*} DATABASES="$(CELLS_PARTITION_DB) $(CELLS_TOP_DB)" $(OPENROAD_SERIAL) scripts/check_cells.tcl > $$log 2>&1; \
 	  status=$$?; grep -h -e "^spoiled" -e "FAIL" $$log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^check bvh_partition $${spoil#*:} .* FAIL" $$log; then \
 	    echo "check_cells did not fail on the $${spoil%%:*} copy"; exit 1; fi; \
@@ -48,7 +53,6 @@ FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_PLATFORM ?= $(or $(PLATFORM_DIR),$(or $(BUILD),build)/platform/asap7)
 
 FLAT_SPEFS := $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_PARTITION_SPEF) $(FLAT_TOP_SPEF))
-FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
 FLAT_ENV := PLATFORM_DIR=$(FLAT_PLATFORM) \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   PARTITION_SPEF=$(or $(word 1,$(FLAT_SPEFS)),none) TOP_SPEF=$(or $(word 2,$(FLAT_SPEFS)),none)
@@ -58,10 +62,12 @@ write_netlist = mkdir -p $(dir $(2)) && rm -f $(2) && \
   printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $(1) $(2) > $(2:.v=.tcl) && \
   $(OPENROAD_SERIAL) $(2:.v=.tcl) > $(2:.v=.log) 2>&1 && test -s $(2)
 
-$(FLAT_DIR)/bvh_partition.v: flat-always | $(FLAT_PARTITION_DB)
+$(FLAT_DIR)/bvh_partition.v: flat-always
+	@$(call need_files,$(FLAT_PARTITION_DB))
 	@$(call write_netlist,$(FLAT_PARTITION_DB),$@)
 
-$(FLAT_DIR)/bvh_top.v: flat-always | $(FLAT_TOP_DB)
+$(FLAT_DIR)/bvh_top.v: flat-always
+	@$(call need_files,$(FLAT_TOP_DB))
 	@$(call write_netlist,$(FLAT_TOP_DB),$@)
 
 # Run the flat check at some corners: $(call flat_run,CORNERS,FOLDER,EXTRA ENVIRONMENT)
@@ -72,7 +78,8 @@ flat_run = mkdir -p $(2) && pids="" && \
   done; \
   status=0; for pid in $$pids; do wait $$pid || status=1; done
 
-flat-timing: | $(FLAT_INPUTS)
+flat-timing: $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)
+	@$(call need_files,$(FLAT_SPEFS))
 	@start=$$(date +%s); $(call flat_run,$(FLAT_CORNERS),$(FLAT_DIR)); \
 	for corner in $(FLAT_CORNERS); do \
 	  grep -h -e "^flat" -e "^  " $(FLAT_DIR)/$$corner.log; \
@@ -86,7 +93,8 @@ flat-timing: | $(FLAT_INPUTS)
 # Before the clock tree, run it with FLAT_PARASITICS=none. With wire
 # parasitics and no tree, the buffer chain shields u_partition_5 from the
 # unbuffered clock net, so that partition gets its clock earlier, not later.
-flat-timing-bad: | $(FLAT_INPUTS)
+flat-timing-bad: $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)
+	@$(call need_files,$(FLAT_SPEFS))
 	@$(call flat_run,ss,$(FLAT_DIR)/slow_clock,BREAK=slow_clock); \
 	log=$(FLAT_DIR)/slow_clock/ss.log; grep -h -e "^flat" $$log; \
 	if [ $$status -eq 0 ] || ! grep -q "^flat ss core_clk_skew_ps .* FAIL" $$log || \
