@@ -75,4 +75,13 @@ signoff: signoff-build
 	echo "make signoff: $$failed of $(words $(SIGNOFF_LEVELS) $(OWN_CHECKS)) items not passed"; \
 	test $$failed -eq 0
 
+# Routed layout pictures in runs/, M1 to M6 from each level's GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: pictures
+pictures:
+	@for level in bvh_partition:640 bvh_top:800; do \
+	  gds=$(BUILD)/$${level%%:*}/6_final.gds; test -s $$gds || { echo "missing $$gds"; exit 1; }; \
+	  $(KLAYOUT_PYTHON) scripts/layout_picture.py $$gds runs/$${level%%:*}_routed.png $${level#*:} || exit 1; \
+	done
+
 checks-bad: scan-shift-bad four-state-bad check-cells-bad flat-timing-bad

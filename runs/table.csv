@@ -29,3 +29,7 @@ bvh_partition detailed route (1163 violations after 12 passes; stopped with the 
 bvh_top clock tree (freeze outline; routed partition views),-0.034,-0.073,0.007,,,10316,top-cts-4
 bvh_top global route,-0.088,-0.094,-0.005,0,,10350,top-route-1
 bvh_top detailed route (0 violations after 9 passes; 104 min at 8 threads),,,,0,0,,top-route-1
+bvh_partition ECO (279 clock gate copies; detailed route stopped with DRT-1231 in its first pass),,,,,,,partition-eco-2
+bvh_top ECO (7 cells resized and 147 hold buffers; first detailed-route pass ended with 2769281 violations and was stopped),,,,,2769281,,top-eco-1
+bvh_top final (extracted; plain clone names),-0.005,-0.005,-0.013,0,0,10117,top-route-1
+bvh_top signoff run (slack check; failed gatesim structure macros slack clocks electrical ir levels record),-0.004,,-0.017,0,0,10117,top-signoff-1

@@ -1,0 +1,112 @@
+Top sign-off
+============
+
+The first `signoff run` on the routed top (top-signoff-1) read top-route-1's
+final database and GDS, with the partition from partition-route-3. It took
+2 hours 15 minutes at 8 cores, most of it in DRC (8,108 s) and routing
+(7,654 s). Both modes (func, shift) were timed at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, bench, coverage, size, equiv, rtl, crossings
+     - pass
+     - batch 2,382 cycles, deepest chain 2,723; 100% lines and branches
+   * - placement, grid, routing, power, drc, lvs
+     - pass
+     - 0 router markers, 0 DRC violations; 236.6 mW (217.5 mW in the eight partitions)
+   * - corners, parasitics, sdc, constrained, exceptions, goals
+     - pass
+     -
+   * - mutants
+     - open
+     - 25 of 30 (bar 85%), as listed in signoff/pending
+   * - gatesim
+     - fail
+     - 0 of 24: a partition assertion fired at 1 us in every run
+   * - structure
+     - fail
+     - 68 unread inputs and 16 constant outputs not listed
+   * - macros
+     - fail
+     - the database holds the placed partition's abstract
+   * - slack
+     - fail
+     - setup -4.2 ps (func SS, scan_out[16]); hold -16.9 ps (FF, 11 endpoints)
+   * - clocks
+     - fail
+     - slew at TT 193 ps on 24 pins in u_merge_1; skew 131 ps
+   * - electrical
+     - fail
+     - slew at SS up to 406 ps against 320 on 33 scan inputs in u_ring_stop_4
+   * - ir
+     - fail
+     - VDD 6.07% (42.5 mV), VSS 4.43% against 1.5%
+   * - levels, record
+     - fail
+     - the partition has no passing run; no recorded row
+
+Gate-level simulation
+---------------------
+
+Every run stopped at the same line::
+
+    %Error: node_emitter.sv:92: Assertion failed in bvh_top_tb.dut.u_u_partition_0.emitter:
+    more node credits returned than sent
+
+At the top the partitions are simulated from their RTL inside the top's
+netlist, whose flops start at random or at one. The partition's reset
+register could therefore read as released before the first reset reached
+it, with a credit counter of 7. The RTL's simulation checks now start
+with the first reset. The netlist is unchanged, and `signoff run --only
+gatesim` on the top then passed 24 of 24 (top-gatesim).
+
+Structure
+---------
+
+The unread inputs are the two low address bits of each AXI4-Lite channel,
+wdata bits 31 to 3, wstrb bits 3 to 1 and the input beat's primitive ID
+(bits 63 to 32). The constant outputs are the 14 undefined flag bits of the
+output beat and bit 0 of bresp and rresp. All are listed under ``[[allow]]``
+in signoff/bvh_top.toml with their reasons.
+
+Partition abstract
+------------------
+
+The top was placed on the placed partition's abstract
+(build/pviews_place), whose obstructions start at y = 2.137 um. The routed
+partition's abstract starts them at 1.669 um, because its routing uses the
+south margin. The ``macros`` check compares the database's copy with the
+LEF named under ``[[macro]]``. Rebuilding the database from its DEF with
+the new abstract flattened the hierarchy and broke the SPEF names
+(runs/eco.rst), so the fix is to floorplan the top again on the routed
+partition's abstract. DRC and LVS of the merged GDS passed, so no top wire
+meets the partition's wires in that band.
+
+IR drop
+-------
+
+The worst drop is at the centre of each partition (5.3% to 6.1% on VDD),
+where the check feeds the partition's whole power (27.19 mW), and the top's
+own cells in the spine reach 4.1%. The top mesh alone therefore takes about
+4%, with one feed point for each bump on a 1.6 um M9 strap every 50 um, and
+the partition's current adds 1 to 2% through the M7 straps (0.544 um every
+10.8 um) that land on its M6 straps. The limit for the top is 1.5%. Wider
+M8 and M9 straps, feed points spread over the bump's pad, and more M7 straps
+over the partitions need a new floorplan of the top and were not tried.
+
+Timing and clocks
+-----------------
+
+The setup miss is the func-mode budget of scan_out[16], a partition 4 chain
+end that crosses 745 um to the west edge. The worst hold miss is a scan
+input at FF, from u_merge_1/_8712_ to u_deal_2/_536_/SI in the next
+column. The clock slew at TT is on 24 flops
+of u_merge_1 (worst u_merge_1/_9056_/CLK), and its cause has not been
+traced yet. The electrical misses are 33 scan inputs in ring stop 4.
+Each needs cells and routing on the routed top. The scripted ECO on
+the top (top-eco-1, runs/eco.rst) did not finish its detailed route, so
+these misses are listed in signoff/pending with the figures above.
