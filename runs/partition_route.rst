@@ -188,3 +188,10 @@ gated nets for the builder its detailed route started from 27,342
 violations and was still at 1,163 after 12 passes (about three hours on 6
 threads) when the session ended. The flow keeps the partition-route-3
 settings, and the clock slew at TT stays open.
+
+A second full run on the same database (partition-signoff-2, 6 cores, 34
+minutes, with ``--record``) passed 26 checks, among them structure with the
+24 allowed outputs, and left clocks open on the same 95.9 ps. Its figures
+are the partition's row of runs/signoff.csv: setup +36.95 ps, hold +3.25 ps,
+27.19 mW, 5,593 um2 of cells. The gate copies that were to fix the slew are
+in runs/eco.rst.
