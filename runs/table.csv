@@ -33,4 +33,4 @@ bvh_partition ECO (279 clock gate copies; detailed route stopped with DRT-1231 i
 bvh_top ECO (7 cells resized and 147 hold buffers; first detailed-route pass ended with 2769281 violations and was stopped),,,,,2769281,,top-eco-1
 bvh_top final (extracted; plain clone names),-0.005,-0.005,-0.013,0,0,10117,top-route-1
 bvh_top signoff run (slack check; failed gatesim structure macros slack clocks electrical ir levels record),-0.004,,-0.017,0,0,10117,top-signoff-1
-bvh_partition signoff run (26 passed; clocks open; recorded),0.037,,0.003,0,0,5593,partition-signoff-2
+bvh_partition signoff run (26 passed; clocks open; recorded),0.037,,0.003,0,0,10166,partition-signoff-2
