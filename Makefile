@@ -53,27 +53,45 @@ ci:
 
 # Sign-off
 # Every level to GDS, the partition's views one corner a session, then the
-# sign-off command on each level and the project's own checks. A failing
-# item does not stop the rest, and the last line gives the count.
+# sign-off command on each level and the project's own checks. Each item
+# leaves its verdict line in build/signoff/ITEM.result, so that `make -j3
+# signoff` runs the partition's items beside the top's flow. A failing item
+# does not stop the rest, and the last line gives the count.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := bvh_partition bvh_top
 OWN_CHECKS := scan-shift-partition scan-shift-top four-state check-cells flat-timing
+SIGNOFF_RESULTS := $(patsubst %,$(SIGNOFF_OUT)/%.result,$(SIGNOFF_LEVELS) $(OWN_CHECKS))
+SIGNOFF_JOBS_bvh_partition := 4
+SIGNOFF_JOBS_bvh_top := 8
 
 .PHONY: signoff signoff-build checks-bad
 signoff-build: partition-final partition-views top-final
 
-signoff: signoff-build
-	@mkdir -p $(SIGNOFF_OUT); failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || failed=$$((failed + 1)); \
+$(SIGNOFF_OUT)/bvh_partition.result $(SIGNOFF_OUT)/scan-shift-partition.result $(SIGNOFF_OUT)/four-state.result: \
+  partition-final partition-views
+$(SIGNOFF_OUT)/bvh_top.result $(SIGNOFF_OUT)/scan-shift-top.result $(SIGNOFF_OUT)/check-cells.result \
+  $(SIGNOFF_OUT)/flat-timing.result: partition-final partition-views top-final
+$(SIGNOFF_OUT)/scan-shift-top.result: $(SIGNOFF_OUT)/scan-shift-partition.result
+
+$(addprefix $(SIGNOFF_OUT)/,$(addsuffix .result,$(SIGNOFF_LEVELS))): FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	@level=$(basename $(notdir $@)); \
+	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS_$(basename $(notdir $@))) --out $(SIGNOFF_OUT)/$$level \
+	  > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)" | tee $@
+
+$(addprefix $(SIGNOFF_OUT)/,$(addsuffix .result,$(OWN_CHECKS))): FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	@check=$(basename $(notdir $@)); \
+	$(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: PASS" | tee $@ || \
+	  echo "$$check: FAIL, see $(SIGNOFF_OUT)/$$check.log" | tee $@
+
+signoff: $(SIGNOFF_RESULTS)
+	@failed=0; \
+	for result in $(SIGNOFF_RESULTS); do \
+	  grep -q -e ": SIGNOFF PASS" -e ": PASS$$" $$result || failed=$$((failed + 1)); \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: PASS" || \
-	    { echo "$$check: FAIL, see $(SIGNOFF_OUT)/$$check.log"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "make signoff: $$failed of $(words $(SIGNOFF_LEVELS) $(OWN_CHECKS)) items not passed"; \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_RESULTS)) items not passed"; \
 	test $$failed -eq 0
 
 # Routed layout pictures in runs/, M1 to M6 from each level's GDS

@@ -15,7 +15,11 @@ TOP_PARTITION_VIEWS := $(PARTITION_VIEWS)/bvh_partition.lef \
   $(PARTITION_VIEWS)/bvh_partition_ss.lib $(PARTITION_VIEWS)/bvh_partition_ff.lib
 
 TOP_VIEWS := $(TOP_BUILD)/views/bvh_partition_ss.lib $(TOP_BUILD)/views/bvh_partition_ff.lib
-TOP_ENV := BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+
+# Threads of every stage, pinned because the detailed route depends on them
+TOP_THREADS ?= 7
+TOP_OPENROAD := openroad -threads $(TOP_THREADS) -exit -no_init -no_splash
+TOP_ENV := BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOP_THREADS) \
   EXTRA_LEFS=$(PARTITION_VIEWS)/bvh_partition.lef \
   EXTRA_LIBS_SS=$(TOP_BUILD)/views/bvh_partition_ss.lib \
   EXTRA_LIBS_FF=$(TOP_BUILD)/views/bvh_partition_ff.lib
@@ -58,17 +62,17 @@ $(TOP_BUILD)/views/bvh_partition_%.lib: $(PARTITION_VIEWS)/bvh_partition_%.lib $
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SETUP) \
   $(call hashed,$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl))
 	@$(call run_logged,$(TOP_LOGS)/2_floorplan.log,\
-	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl)
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl)
 
 # Global placement
 $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_chains.tcl)
 	@$(call run_logged,$(TOP_LOGS)/3_1_global.log,\
-	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/global_place.tcl)
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl)
 
 # Repair and detailed placement
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_1_global.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/place.tcl)
 	@$(call run_logged,$(TOP_LOGS)/3_2_place.log,\
-	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/place.tcl)
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 	@grep -h "^3_2_" $(TOP_LOGS)/3_2_place.log
 
 # From the clock tree on, the partitions' own views, whose clock_tree_path
@@ -87,23 +91,23 @@ TOP_CLOSURE := $(call hashed,$(TOP_FLOW)/closure.tcl $(TOP_FLOW)/clock_tree.tcl 
 # Trunk, trees and repair
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,$(TOP_FLOW)/cts.tcl)
 	@$(call run_logged,$(TOP_LOGS)/4_cts.log,\
-	  $(TOP_TREE_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl)
+	  $(TOP_TREE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 	@grep -h "^4_cts\|^clock trunk\|^ctrl_clk" $(TOP_LOGS)/4_cts.log
 
 # Global route with repair and fill, then detailed route
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/global_route.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_1_global_route.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/global_route.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/global_route.tcl)
 	@grep -h "^5_1" $(TOP_LOGS)/5_1_global_route.log
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/detail_route.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_2_route.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/detail_route.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
 # Plain names for repair's clones
 $(TOP_BUILD)/5_3_names.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(call hashed,$(TOP_FLOW)/names.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_3_names.log,\
-	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) $(TOP_FLOW)/names.tcl)
+	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) $(TOP_FLOW)/names.tcl)
 
 # Extraction, netlist, DEF and GDS with the partitions' layout
 # Repair ECO on the routed database: slew and hold on extracted parasitics,
@@ -113,23 +117,23 @@ $(TOP_BUILD)/5_3_names.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(call hashed,
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 $(TOP_BUILD)/5_3_names.spef: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(call hashed,flow/common/extract.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_4_extract.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl STAGE=5_3_names $(OPENROAD) flow/common/extract.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl STAGE=5_3_names $(TOP_OPENROAD) flow/common/extract.tcl)
 
 $(TOP_BUILD)/5_4_eco_placed.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_BUILD)/5_3_names.spef $(TOP_SETUP) $(TOP_CLOSURE) \
   $(call hashed,flow/common/eco.tcl flow/common/eco_repair.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_4_eco.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/eco_repair.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/eco_repair.tcl)
 	@grep -h "^eco\|^5_4" $(TOP_LOGS)/5_4_eco.log
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_placed.odb $(TOP_SETUP) $(TOP_CLOSURE) \
   $(call hashed,flow/common/eco.tcl flow/common/eco_route.tcl)
 	@$(call run_logged,$(TOP_LOGS)/5_4_eco_route.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/eco_route.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/eco_route.tcl)
 	@grep -h "^eco\|^5_4" $(TOP_LOGS)/5_4_eco_route.log
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
 	@$(call run_logged,$(TOP_LOGS)/6_final.log,\
-	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(OPENROAD) flow/common/final.tcl)
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/final.tcl)
 	@grep -h "^6_final" $(TOP_LOGS)/6_final.log
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(or $(PARTITION_BUILD),build/bvh_partition)/6_final.gds
@@ -139,13 +143,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(or $(PARTITION_BUILD),build
 # Constraints, partitions and supplies on the globally placed top
 top-ci: $(TOP_BUILD)/3_1_global.odb
 	@$(call run_logged,$(TOP_LOGS)/ci_stage.log,\
-	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl STAGE=3_1_global $(OPENROAD) flow/common/check_stage.tcl)
+	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl STAGE=3_1_global $(TOP_OPENROAD) flow/common/check_stage.tcl)
 	@grep -h "^check" $(TOP_LOGS)/ci_stage.log
 
 top-image: $(TOP_BUILD)/3_2_place.odb $(or $(PARTITION_BUILD),build/bvh_partition)/2_floorplan.odb
 	@$(call run_logged,$(TOP_LOGS)/image.log,\
 	  $(TOP_ENV) STAGE=3_2_place IMAGE=runs/bvh_top_placed.png \
-	  PARTITION_DB=$(or $(PARTITION_BUILD),build/bvh_partition)/2_floorplan.odb $(OPENROAD) $(TOP_FLOW)/picture.tcl)
+	  PARTITION_DB=$(or $(PARTITION_BUILD),build/bvh_partition)/2_floorplan.odb $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl)
 
 # Bump feed points for the top's IR analysis, printed in the form that
 # signoff/bvh_top.toml holds at its end

@@ -37,9 +37,9 @@ write_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLAT
 # its source's date, and a changed one the time of the change.
 $(HASH_DIR)/%.md5: FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $* > $@.new
-	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $* $@; \
-	  elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $* > $$new; \
+	if [ ! -f $@ ]; then mv $$new $@; touch -r $* $@; \
+	elif cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
