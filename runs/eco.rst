@@ -222,3 +222,84 @@ routed databases as before (partition-route-7 and top-route-6). The next
 trial keeps the parts that need no new wire or only short ones: the LVT
 twin for each slew driver, and hold buffers alone, with no buffering by
 ``repair_design``.
+
+Repair ECO with Vt swaps after the route (partition-eco-11 to -14, top-eco-9)
+-----------------------------------------------------------------------------
+
+The next four partition runs took the buffering by ``repair_design`` out
+and kept its parts one at a time, on partition-route-7 and its extracted
+SPEF, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edits before the route
+     - Nets routed again
+     - Detailed route
+   * - partition-eco-11
+     - LVT twin for the loader's slew driver, 8 hold buffers at 4 ps
+     - 16
+     - 398, 198, 173, then 164 for 60 passes
+   * - partition-eco-12
+     - 8 hold buffers at 4 ps
+     - 16
+     - 104, 59, 51, then 44 for 60 passes
+   * - partition-eco-13
+     - one hold buffer at 0.5 ps, the two Vt swaps made and undone
+     - 2
+     - 327, 154, 129, then 126 for 60 passes
+   * - partition-eco-14
+     - one hold buffer at 0.5 ps, the two Vt swaps chosen after the save
+     - 2
+     - 11 in the first pass, then 0 (27 minutes)
+
+Each run first stopped with DRT-1231 on ``loader/_14667_/SE`` and passed it
+in the second attempt, as before. The remaining violations pointed at two
+separate causes:
+
+* New cells in the loader patch do not route. The flow's timer reads hold
+  below 4 ps on eight endpoints, seven of them loader registers, and their
+  buffers left 44 violations on the loader nets around them
+  (``loader/_00716_`` 12 times, ``loader/net6905`` 11). At 0.5 ps of
+  margin only the scan_in[2] link to ``ring/_5576_/SI`` gets a buffer
+  (flow -3.2 ps, sign-off -1.2 ps), outside the loader.
+* A changed master makes the router take up the cell's nets again, even
+  for a twin with the same pin shapes. With the LVT twin of
+  ``loader/place2685`` the violations sat on its output net
+  ``loader/net2685`` (52 pins) and its input net ``loader/net2688``: 120
+  of 164 in partition-eco-11. partition-eco-13 swapped the master back
+  before saving, and the router still took up both nets (126 of 126).
+  Without any swap (partition-eco-12) neither net had a violation.
+
+So the Vt swaps are chosen after the repair session has saved its
+database, written to ``5_4_eco_placed.vt``, and applied by the route
+session after the detailed route and fill, with no routing after them
+(``eco_write_vt_swaps`` and ``eco_apply_vt_swaps`` in
+``flow/common/eco.tcl``). The twins differ only in their implant
+obstructions, so every wire stays valid.
+
+The partition's swaps are the LVT twin of ``loader/place2685`` (the 18
+loader pins go from 331.6 to 313.7 ps in the timer) and, named in the
+closure settings, the RVT twin of ``clock_delay_284``. That BUFx4 sits in
+the delay chain before ``loader/deltas[31]``'s gate, which clocks
+``loader/_14124_``, the launch flop of sign-off's second hold miss
+(``loader/_14124_`` to ``loader/_15020_/SI``, -0.9 ps at FF). The RVT
+twin clocks that gate's six flops 2.3 ps later. In the flow's timer the
+link goes from +1.7 to +4.1 ps, the six flops keep at least 4.1 ps of hold
+on their inputs, and setup is unchanged (+3.2 ps). A larger flop or a
+slower Vt on the data path would not have served: the data path is one
+RVT flop to the next, and the LVT twin of ``ring/_5576_`` made its hold
+worse (-6.4 ps).
+
+partition-eco-14 ended with no violation::
+
+    eco: 1 new cells, 0 moved, 2 nets to route again
+    eco: Vt loader/place2685 BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+    eco: Vt clock_delay_284 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+    eco: detailed route left no violation
+    eco: 2 Vt swaps applied
+    5_4_eco: setup WNS 3.2 ps, TNS 0.0 ps, hold WNS 2.1 ps
+    5_4_eco: 0 slew and capacitance violations
+
+The stage is now in the chain to 6_final on both levels.

@@ -26,20 +26,26 @@ set routing_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.05 M6 0.05}
 # the clock slew at TT passed 60 ps after routing (partition-route-3).
 set clock_gate_split_span 30.0
 
-# Repair ECO on the routed database (flow/common/eco_repair.tcl), outside
-# the chain to 6_final (make partition-eco-repair): with the settings below
-# its detailed route stood at 283 violations (partition-eco-10, runs/eco.rst).
-# partition-signoff-4 read hold -1.2 ps at FF on two scan_in links and slew
-# 331.6 ps at SS on 18 loader pins, all met at global route. At 8 ps of hold
-# margin (the clock tree stage's) repair added 60 hold buffers and 5 slew
-# buffers in the loader patch, and that detailed route stood at 279
-# violations after 64 passes (partition-eco-9). The slew driver now takes
-# its LVT twin instead, and hold repair keeps 4 ps, twice what the flow's
-# timer read below sign-off's on the routed partition (-3.2 against -1.2 ps).
+# Repair ECO on the routed database (flow/common/eco_repair.tcl and
+# eco_route.tcl, runs/eco.rst). partition-signoff-4 read hold -1.2 ps at FF
+# from scan_in[2] to ring/_5576_/SI and -0.9 ps from loader/_14124_ to
+# loader/_15020_/SI, and slew 331.6 ps at SS on 18 loader pins.
+# Every new cell in the loader patch stalled the route: 65 repair cells at
+# 279 violations (partition-eco-9), 8 hold buffers at 4 ps of margin at 44
+# (partition-eco-12). So the repair here buffers the one scan_in link,
+# which the flow's timer reads 2 ps below sign-off (-3.2 ps), and the rest
+# is done by Vt alone, applied after the route:
+# - the 52-pin loader net's BUFx6f driver takes its LVT twin (313.7 ps),
+# - one BUFx4 of the delay chain before deltas[31]'s gate takes its RVT
+#   twin, which clocks loader/_14124_ 2.3 ps later. In the flow's timer that
+#   link goes from +1.7 to +4.1 ps and the gate's other flops keep at least
+#   4.1 ps of hold.
 set eco_source_stage 5_route
 set eco_vt_swap 1
+set eco_vt_cells {clock_delay_284 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set eco_repair_design 0
 set eco_slew_margin 10
-set eco_hold_margin 4
+set eco_hold_margin 0.5
 set eco_hold_percent 5
 
 # Sizes for the direct-drive clock gates where their flops read over the
@@ -55,4 +61,4 @@ set gate_size_masters {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set eco_gate_slew_target 50.0
 
 # Final stage
-set final_stage 5_route
+set final_stage 5_4_eco

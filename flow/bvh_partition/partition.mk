@@ -80,10 +80,9 @@ $(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP
 	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(PARTITION_OPENROAD) $(PARTITION_FLOW)/eco.tcl)
 	@grep -h "^eco\|^5_3" $(PARTITION_LOGS)/5_3_eco.log
 
-# Repair ECO on the routed database: slew and hold repair on parasitics
-# extracted in a session of their own. Outside the chain to 6_final: its
-# detailed route stood at 279 and 283 violations (partition-eco-9, -10;
-# runs/eco.rst).
+# Repair ECO on the routed database, the last stage before 6_final: hold
+# repair and Vt swaps on parasitics extracted in a session of their own,
+# then the detailed route of the changed nets in another (runs/eco.rst)
 partition-eco-repair: $(PARTITION_BUILD)/5_4_eco.odb
 PARTITION_ECO := $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/eco.tcl flow/common/eco_repair.tcl)
 $(PARTITION_BUILD)/5_route.spef: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) $(call hashed,flow/common/extract.tcl)
@@ -110,7 +109,7 @@ $(PARTITION_BUILD)/5_4_eco.odb: $(PARTITION_BUILD)/5_4_eco_placed.odb $(PARTITIO
 	@grep -h "^eco\|^5_4" $(PARTITION_LOGS)/5_4_eco_route.log
 
 # Extraction, netlist, DEF and GDS
-$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_route.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/final.tcl)
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_SETUP) $(call hashed,$(PARTITION_FLOW)/closure.tcl flow/common/final.tcl)
 	@$(call run_logged,$(PARTITION_LOGS)/6_final.log,\
 	  $(PARTITION_ENV) CONFIG=$(PARTITION_FLOW)/config.tcl $(PARTITION_OPENROAD) flow/common/final.tcl)
 	@grep -h "^6_final" $(PARTITION_LOGS)/6_final.log

@@ -61,16 +61,26 @@ set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
-# Repair ECO on the routed database (flow/common/eco_repair.tcl), outside
-# the chain to 6_final (make top-eco): with the settings below its detailed
-# route stood at 487 violations (top-eco-7, runs/eco.rst).
-# top-signoff-4 read hold -4.7 ps at FF on two scan links and slew up to
-# 367.8 ps at SS on 20 deal-bus pins, though global route had met both with
-# the margins above.
+# Repair ECO on the routed database (flow/common/eco_repair.tcl and
+# eco_route.tcl, runs/eco.rst). On top-route-6 hold repair with the margin
+# below added 28 buffers and repair_design 8 more, and that detailed route
+# stood at 487 violations (top-eco-7). top-signoff-5 met hold at +1.4 ps,
+# so hold is not repaired here.
 set eco_source_stage 5_3_names
 set eco_slew_margin 10
 set eco_hold_margin 10
 set eco_hold_percent 5
+
+# top-signoff-5 met hold and left slew 350.4 ps on 40 u_merge_2 pins of one
+# 69-pin net from a BUFx6f. In the timer its LVT twin reads 333.2 ps and a
+# BUFx16f 300.9 ps, since the wire dominates, so the driver steps up in size
+# and nothing else is changed before the route: only its two nets are
+# routed again. Drivers still short after that take their LVT twins after
+# the route.
+set eco_size_margin 5
+set eco_vt_swap 1
+set eco_repair_design 0
+set eco_hold_repair 0
 
 # Final stage
 set final_stage 5_3_names

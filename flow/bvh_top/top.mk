@@ -109,10 +109,10 @@ $(TOP_BUILD)/5_3_names.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(call hashed,
 	@$(call run_logged,$(TOP_LOGS)/5_3_names.log,\
 	  $(TOP_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) $(TOP_FLOW)/names.tcl)
 
-# Extraction, netlist, DEF and GDS with the partitions' layout
-# Repair ECO on the routed database: slew and hold on extracted parasitics,
-# which a session of their own writes. Outside the chain to 6_final: its
-# detailed route stood at 487 violations (top-eco-7; runs/eco.rst).
+# Repair ECO on the routed database: slew on extracted parasitics, which a
+# session of their own writes, then the detailed route of the changed nets
+# in another. Outside the chain to 6_final until its route is clean
+# (runs/eco.rst).
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 $(TOP_BUILD)/5_3_names.spef: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(call hashed,flow/common/extract.tcl)
@@ -131,6 +131,7 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_placed.odb $(TOP_SETUP) $(TOP_CLO
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/eco_route.tcl)
 	@grep -h "^eco\|^5_4" $(TOP_LOGS)/5_4_eco_route.log
 
+# Extraction, netlist, DEF and GDS with the partitions' layout
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
 	@$(call run_logged,$(TOP_LOGS)/6_final.log,\
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/final.tcl)

@@ -109,6 +109,7 @@ proc eco_end_edits {moved} {
     }
     puts "eco: [expr {[llength [$block getInsts]] - [dict size $::eco_old_insts]}] new cells,\
         [llength $moved] moved, $touched nets to route again"
+    set ::eco_touched $touched
 
     global_route -end_incremental
 }
@@ -221,4 +222,119 @@ proc eco_vt_swap_slew {report} {
         }
     }
     return $swapped
+}
+
+# Slew misses left after the Vt swap, mended by a larger driver of the same
+# kind and Vt: each driver on a net with a pin in the max slew section of
+# the report steps up the drive strengths of its family until every load
+# pin of the net reads at most the limit less margin percent. Returns the
+# cells resized, each as name, old master and new master.
+proc eco_size_slew {report margin} {
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set resized {}
+    set checked [dict create]
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (\S+)} $line -> section]} {
+            continue
+        }
+        if {$section ne "slew" || ![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name limit]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $checked [get_full_name $net]]} {
+            continue
+        }
+        dict set checked [get_full_name $net] 1
+        set target [expr {$limit * (1.0 - $margin / 100.0)}]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_([RL])$} $master -> kind drive -> vt]} {
+                continue
+            }
+            set candidates {}
+            foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+                set other [get_property $lib_cell name]
+                if {[regexp "^${kind}x(\\d+)f?_ASAP7_75t_$vt\$" $other -> other_drive] && $other_drive > $drive} {
+                    lappend candidates [list $other_drive $other]
+                }
+            }
+            foreach candidate [lsort -integer -index 0 -unique $candidates] {
+                set other [lindex $candidate 1]
+                replace_cell $cell $other
+                set worst 0.0
+                foreach load $loads {
+                    set worst [expr {max($worst, [get_property $load slew_max])}]
+                }
+                if {$worst <= $target} {
+                    lappend resized [list [get_full_name $cell] $master $other]
+                    break
+                }
+            }
+            if {[get_property $cell ref_name] ne $master && [lindex $resized end 0] ne [get_full_name $cell]} {
+                puts "eco: no size of $master meets $target on [get_full_name $net]"
+                replace_cell $cell $master
+            }
+        }
+    }
+    return $resized
+}
+
+# Vt swaps wait until after detailed routing. A master changed before the
+# route, even for its twin of the same layout and even when changed back,
+# had the router take up both nets of the cell again: in partition-eco-11
+# and -13 the loader buffer's 52-pin net and its input net stood at 120 to
+# 126 of 126 to 164 violations. The repair session therefore chooses the
+# swaps after it has saved its database, and writes them to a file that the
+# route session applies after the route (eco_apply_vt_swaps).
+proc eco_write_vt_swaps {file swaps} {
+    set record [open $file w]
+    foreach swap $swaps {
+        puts $record [join $swap " "]
+    }
+    close $record
+    puts "eco: [llength $swaps] Vt swaps for after the route"
+}
+
+proc eco_apply_vt_swaps {file} {
+    set block [ord::get_db_block]
+    set record [open $file]
+    set count 0
+    foreach line [split [string trim [read $record]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+            error "eco: no cell $name of master $old for its Vt swap"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        incr count
+    }
+    close $record
+    puts "eco: $count Vt swaps applied"
+}
+
+# Named swaps from a sign-off report, each as instance, master and new
+# master. A name that is missing or of another master stops the stage.
+proc eco_swap_named {swaps} {
+    set done {}
+    foreach {name old new} $swaps {
+        set cell [get_cells -quiet $name]
+        if {$cell eq "" || [get_property $cell ref_name] ne $old} {
+            error "eco: no cell $name of master $old"
+        }
+        replace_cell $cell $new
+        lappend done [list $name $old $new]
+    }
+    return $done
 }

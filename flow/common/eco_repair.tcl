@@ -16,6 +16,11 @@
 #   eco_hold_percent   most hold buffers, percent of the endpoints
 #   eco_vt_swap        if 1, the drivers of slew misses take their LVT twins
 #                      before repair
+#   eco_size_margin    if set, drivers still short of the slew limit are
+#                      sized up to this margin, percent
+#   eco_repair_design  if 0, no buffering by repair_design
+#   eco_vt_cells       named Vt swaps, each as instance, master, new master
+#   eco_hold_repair    if 0, no hold repair
 #   eco_gate_masters   if set, clock gate sizes are read from
 #                      5_4_gate_sizes.tcl, written by a session at one corner
 
@@ -75,21 +80,22 @@ if {[info exists eco_gate_masters]} {
     puts "eco: [dict size $eco_gate_choice] clock gates resized"
 }
 
-# The drivers of slew misses first take their LVT twins, which keep the
-# layout and the wires (flow/common/eco.tcl); repair then buffers what is
-# left. On partition-route-7 the 18 loader pins hang on one 52-pin net from
-# a BUFx6f, which read 331.6 ps at SS, 313.7 ps with the LVT BUFx6f; buffering
-# it split the net in the loader patch, and that ECO's detailed route stood
-# at 279 violations after 64 passes (partition-eco-9).
-if {[info exists eco_vt_swap] && $eco_vt_swap} {
-    foreach swap [eco_vt_swap_slew $build_dir/reports/5_4_eco_before.electrical.rpt] {
-        puts "eco: [join $swap { }]"
+# Drivers short of the slew limit step up in size, which keeps their loads
+# and wires and leaves only the driver's two nets to route again
+if {[info exists eco_size_margin]} {
+    foreach resize [eco_size_slew $build_dir/reports/5_4_eco_before.electrical.rpt $eco_size_margin] {
+        puts "eco: [join $resize { }]"
     }
-    eco_electrical 5_4_eco_swapped
+    eco_electrical 5_4_eco_sized
 }
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_percent
+if {![info exists eco_repair_design] || $eco_repair_design} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
+if {![info exists eco_hold_repair] || $eco_hold_repair} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_percent
+}
+report_stage 5_4_eco_edited
 
 # eco_end_edits legalizes the new cells and those whose master changed,
 # takes the wires off every net whose pins changed and routes those nets
@@ -98,3 +104,24 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_
 eco_end_edits {}
 global_connect
 save_stage 5_4_eco_placed
+
+# Vt swaps, chosen after the save and applied after the route: the drivers
+# of slew misses take their LVT twins, and the named cells their twins.
+# The twins keep every pin shape, so no wire changes.
+set swaps {}
+if {[info exists eco_vt_swap] && $eco_vt_swap} {
+    report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_4_eco_edited.electrical.rpt
+    set swaps [eco_vt_swap_slew $build_dir/reports/5_4_eco_edited.electrical.rpt]
+}
+if {[info exists eco_vt_cells]} {
+    set swaps [concat $swaps [eco_swap_named $eco_vt_cells]]
+}
+foreach swap $swaps {
+    puts "eco: Vt [join $swap { }]"
+}
+eco_write_vt_swaps $build_dir/5_4_eco_placed.vt $swaps
+eco_electrical 5_4_eco_swapped
+report_stage 5_4_eco_swapped
+set record [open $build_dir/5_4_eco_placed.touched w]
+puts $record $::eco_touched
+close $record

@@ -11,7 +11,20 @@ source [file join [file dirname [info script]] eco.tcl]
 load_stage 5_4_eco_placed
 read_views
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-eco_route 5_4_eco
+
+# Edits that changed no pin, such as Vt swaps, leave every wire in place
+set record [open $build_dir/5_4_eco_placed.touched]
+set touched [string trim [read $record]]
+close $record
+if {$touched == 0} {
+    puts "eco: no net changed, so no detailed route"
+    filler_placement $route_filler_cells
+    global_connect
+    check_placement
+} else {
+    eco_route 5_4_eco
+}
+eco_apply_vt_swaps $build_dir/5_4_eco_placed.vt
 save_stage 5_4_eco
 
 # The result as routed: extraction drops the router's patches in memory,
