@@ -302,4 +302,66 @@ partition-eco-14 ended with no violation::
     5_4_eco: setup WNS 3.2 ps, TNS 0.0 ps, hold WNS 2.1 ps
     5_4_eco: 0 slew and capacitance violations
 
-The stage is now in the chain to 6_final on both levels.
+The stage is now in the chain to the partition's 6_final.
+
+Sign-off on the repaired partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --record`` on the partition's final stage from
+partition-eco-14 (partition-signoff-5, 4 jobs) passed 24 checks. slack and
+electrical failed only because their pending rows had nothing left to
+hold, and the rows were removed. clocks (97.0 ps at TT) and the outline
+goal stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - partition-signoff-4 (partition-route-7)
+     - partition-signoff-5 (partition-eco-14)
+   * - setup, SS
+     - +3.17 ps
+     - +3.17 ps
+   * - hold, FF
+     - -1.2 ps (scan_in[2] to ring/_5576_/SI)
+     - +1.5 ps (loader/_14124_ to loader/_15020_/SI)
+   * - worst slew, SS
+     - 331.6 ps on 18 loader pins
+     - 318.2 ps (loader/_14913_/D), no pin over 320
+   * - clock slew, TT
+     - 97.0 ps on 448 flops
+     - 97.0 ps on 448 flops
+   * - power
+     - 27.8 mW
+     - 27.8 mW
+
+The timing views written from the repaired partition differ from those of
+partition-route-7 on the scan_in[2] arcs, by up to 27.0 ps at SS (the new
+hold buffer), on scan_in[0] by up to 0.17 ps, and on every other arc by at
+most 0.011 ps.
+
+Top: one driver resized (top-eco-9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On top-route-6 the 40 slew pins of top-signoff-5 hang on
+``u_merge_2/net16463``, 69 pins from ``u_merge_2/place16464`` (BUFx6f,
+RVT). In the timer its farthest load read 350.4 ps, 333.2 ps with the LVT
+twin, 310.4 ps with a BUFx12f and 300.9 ps with a BUFx16f, so the wire
+dominates. The top's ECO (``eco_size_margin`` 5%, no repair_design, no
+hold repair) resized that driver to a BUFx16f and ``place15065`` from a
+BUFx2 to a BUFx3, and left 0 slew lines in the timer, with 6 nets to
+route again::
+
+    eco: u_merge_2/place16464 BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+    eco: place15065 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+    eco: 0 new cells, 0 moved, 6 nets to route again
+
+The first attempt of detailed routing stopped with DRT-1231 on
+``u_merge_3/_7073_/SE`` about 35 minutes and 70% into its first pass. The
+second attempt was at 60% of its first pass with 83 violations when the
+kernel ended it for lack of memory, beside the release run's two top
+sign-off runs (the ECO ran at the lowest priority on purpose). The top's
+ECO therefore stays outside the chain, and the top's final stage reads
+5_3_names as before. At 4 threads each attempt costs about 35 minutes of
+first pass, because the router walks the whole top whatever few nets
+changed.

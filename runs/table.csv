@@ -68,3 +68,9 @@ bvh_top final (extracted),0.0177,0,-0.0001,0,0,,top-route-6
 bvh_partition repair ECO (60 hold and 5 slew buffers; 279 violations left after 64 passes; not kept),0.0031,0,0.0052,,279,,partition-eco-9
 bvh_partition repair ECO (LVT twin on the slew driver; 8 hold and 4 slew buffers; 283 violations left; not kept),,,,,283,,partition-eco-10
 bvh_top repair ECO (28 hold and 8 slew buffers; 487 violations left after 64 passes; not kept),0.0250,0,0.0100,,487,,top-eco-7
+bvh_partition repair ECO (LVT slew driver and 8 hold buffers; 164 violations left; not kept),,,,,164,,partition-eco-11
+bvh_partition repair ECO (8 hold buffers at 4 ps; 44 violations left; not kept),0.0032,0,0.0042,,44,,partition-eco-12
+bvh_partition repair ECO (one hold buffer; Vt swaps made and undone before the route; 126 violations left; not kept),,,,,126,,partition-eco-13
+bvh_partition repair ECO (one hold buffer; two Vt swaps after the route; 0 violations; 27 min at 4 threads),0.0032,0,0.0021,,0,,partition-eco-14
+bvh_partition sign-off (24 passed; clocks and goals open),0.0032,0,0.0015,,0,21247,partition-signoff-5
+bvh_top repair ECO (driver of the 40 slew pins resized to BUFx16f; 83 violations at 60% of the second attempt's first pass; ended for lack of memory; not kept),0.0250,0,-0.0001,,,,top-eco-9
