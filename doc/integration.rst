@@ -523,16 +523,20 @@ sign-off command reads. These items matter for integration:
 
 * clock insertion delay and skew across the hierarchy above the
   specification's targets (see "Clocks"),
-* hold at FF on a ``ctrl_clk`` to ``core_clk`` path, which the new
-  ``ctrl_clk`` path is meant to mend and no recorded run has checked yet,
-* setup in top-signoff-3 on the func budget of one scan output, which the
-  present constraints no longer time for setup, and setup on the
-  ``s_axis_tvalid`` budget in flat timing,
-* slew on a few deal-bus drivers at the top, and clock slew at TT in the
-  partition,
+* setup in flat timing on ``m_axis_tready`` into the output stage's beat
+  gate (-22.5 ps at SS) and hold at FF (-0.9 ps on 8 endpoints), though
+  each level meets setup and hold on its own in release 1.0,
+* slew on 40 ``u_merge_2`` inputs at the top (350.4 ps against 320), and
+  clock slew at TT in the partition (97.0 ps against 60),
 * the block's area above its limit, so the outline and pin positions may
   change,
 * no passing sign-off run of the partition, which the top's run needs.
+
+Release 1.0 (commit 52f960d) was built and checked from a clean clone, and
+its figures are those given in this document. After it, the partition's
+repair ECO added one hold buffer on the scan_in[2] link. That changes the
+partition's scan_in[2] arcs by up to 27 ps at SS, and every other arc by at
+most 0.011 ps.
 
 Hand-off views
 --------------

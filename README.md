@@ -30,37 +30,42 @@ now arm after eight cycles of reset. Both levels are routed at three node
 credits with no violation: the partition as partition-route-7, and the top
 as top-route-6, built again on the partition's routed views.
 
-`signoff run` on the partition (partition-signoff-4, recorded in
-runs/signoff.csv) passes 24 checks and fails hold at FF by 1.2 ps on two
-scan_in links, slew on 18 loader pins and the clock slew at TT, with the
-outline goal open. `signoff run --record` on the top (top-signoff-5) meets
-setup (+17.5 ps) and hold (+1.4 ps) in every mode and corner and passes the
-partition LEF comparison, gatesim, crossings, clocks, DRC, LVS, IR and
-power; it fails slew on 40 u_merge_2 inputs (350.4 ps against 320), and the
-levels and outline goal stay open (runs/top_signoff.rst). A repair ECO on
-the routed databases met the hold and slew misses in the timer on both
-levels, but its detailed route stalled at 279 to 487 violations, so it is
-outside the chain (runs/eco.rst). The open items are in `signoff/pending`
-and below.
+**Release 1.0 is commit 52f960d.** `make -j3 signoff` on a clean clone of
+it rebuilt both levels byte for byte as partition-route-7 and top-route-6
+in 4 h 28 min (runs/release.rst). `signoff run` gave SIGNOFF OPEN on both
+levels. The partition passes 24 checks and leaves hold at FF (-1.2 ps on two
+scan links), slew on 18 loader pins (331.6 ps against 320), the clock slew
+at TT and the outline goal open. The top passes 27, meets setup (+17.5 ps)
+and hold (+1.4 ps) in every mode and corner, and leaves slew on 40 u_merge_2
+inputs (350.4 ps), the levels and the outline goal open. The scan shift,
+four-state and cell checks pass, and flat timing fails. `signoff run
+--release` fails on both levels, as it does while anything is open.
+
+After the release the partition's repair ECO joined the chain (runs/eco.rst).
+One hold buffer on the scan_in[2] link and two Vt swaps applied after the
+detailed route close the partition's hold and slew, and partition-signoff-5
+passes slack (hold +1.5 ps) and electrical (318.2 ps). The open items are
+in `signoff/pending` and below.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,419 (random keys), 2,770 (deepest crossing chain), at three node credits | testbench `+test=workload`, `+test=deep` in `signoff run --only bench` (this commit) |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +3.17 ps; top +17.5 ps, met in every mode and corner; flat -22.5 ps on m_axis_tready into a clock gate's enable | partition-signoff-4, top-signoff-5, `make flat-timing` on top-route-6 and partition-route-7 |
-| Hold at SS and FF | slack at least 0 | partition -1.2 ps at FF on two scan_in links; top +1.4 ps at FF, met in every mode and corner; flat -0.9 ps at FF on 8 endpoints | partition-signoff-4, top-signoff-5, `make flat-timing` |
-| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top (partition-route-7, top-route-6) | `make check-cells` on the final databases |
-| RVT share of standard cells, each level | at least 30% | partition 90.5% (28,840 of 31,839 cells), top 96.7% (50,121 of 51,803 cells), routed (partition-route-7, top-route-6) | `make check-cells` on the final databases |
-| Clock insertion delay across the hierarchy | at most 595 ps | core_clk 770.0 to 919.3 ps, ctrl_clk up to 768.0 ps (SS, flat) | `make flat-timing` on top-route-6 and partition-route-7 |
-| Clock skew across the hierarchy | at most 100 ps | core_clk 149.4 ps, ctrl_clk 5.7 ps (SS, flat) | `make flat-timing` on top-route-6 and partition-route-7 |
-| Clock slew at TT (specification's limits) | at most 60 ps | partition 97.0 ps on 448 of 9,259 flops | partition-signoff-4 |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +3.17 ps; top +17.5 ps, met in every mode and corner; flat -22.5 ps on m_axis_tready into a clock gate's enable | release 1.0 (`make signoff` at 52f960d); partition-signoff-5 after the ECO |
+| Hold at SS and FF | slack at least 0 | partition -1.2 ps at FF on two scan links in release 1.0, +1.5 ps after the ECO; top +1.4 ps at FF, met in every mode and corner; flat -0.9 ps at FF on 8 endpoints | release 1.0; partition-signoff-5 after the ECO |
+| Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 331.6 ps on 18 loader pins in release 1.0, 318.2 ps after the ECO; top 350.4 ps on 40 u_merge_2 inputs | release 1.0; partition-signoff-5 after the ECO |
+| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` in release 1.0 |
+| RVT share of standard cells, each level | at least 30% | partition 90.5% (28,840 of 31,839 cells), top 96.7% (50,121 of 51,803 cells), routed | `make check-cells` in release 1.0 |
+| Clock insertion delay across the hierarchy | at most 595 ps | core_clk 770.0 to 919.3 ps, ctrl_clk up to 768.0 ps (SS, flat) | `make flat-timing` in release 1.0 |
+| Clock skew across the hierarchy | at most 100 ps | core_clk 149.4 ps, ctrl_clk 5.7 ps (SS, flat) | `make flat-timing` in release 1.0 |
+| Clock slew at TT (specification's limits) | at most 60 ps | partition 97.0 ps on 448 of 9,259 flops | release 1.0, partition-signoff-5 |
 | Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels; the scan ports are untimed for setup in func, and the plain hand-off SDC read back in OpenSTA matches the sign-off slacks within 0.001 ps on both levels | partition-signoff-4, top-signoff-5, `make views-check` |
 | Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | freeze outline 780.300 x 308.88 um (2.53 to 1), 241,019 um2, partition 21,247 um2, both over their goals; the 53% outline (744.660 x 298.08 um, 221,968 um2) has not routed yet | top-route-3, specification "Outline at 53%" |
 | Partition utilization | 53% at start | 47.8% at floorplan in the freeze outline (listed in signoff/pending); 52.9% in the 53% outline, whose detailed route stood at 1,154 violations after 9 passes when stopped | partition-route-3, partition-route-5b |
 | Channels between partitions | at most 12 um | 11.952 um | top floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
-| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.66%, VSS 0.96% | partition-signoff-4, top-signoff-5 |
+| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.66%, VSS 0.96% | release 1.0 |
 | Cells | partition 48,000, top 32,000 (`cells` of the limits) | synthesized at three node credits: partition 27,339 (27,332 as the sign-off counts them), top 39,179; routed: partition 31,839, top 51,803 of its own | synthesis, check-cells on partition-route-7 and top-route-6 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
@@ -94,11 +99,20 @@ Other targets: `make sim` (all testbench runs in Verilator), `make model`,
 `make partition-final`, `make partition-views`, `make top-final`,
 `make views` (the hand-off views of both levels, listed in
 doc/integration.rst, with `make views-check` reading the plain SDC back
-against the last sign-off run), `make partition-eco-repair` and `make
-top-eco` (the repair ECO on each routed level, outside the chain, see
-runs/eco.rst), `make partition-eco-gates`, `make top-image`, `make pictures`,
-`make signoff`, `make checks-bad`. Build results go to `build/`, which
-should be a link to a folder outside the checkout.
+against the last sign-off run), `make partition-eco-repair` (the
+partition's repair ECO, the stage before its final one) and `make top-eco`
+(the top's, outside the chain, see runs/eco.rst), `make partition-eco-gates`,
+`make top-image`, `make pictures`, `make signoff`, `make checks-bad`. Build
+results go to `build/`, which should be a link to a folder outside the
+checkout.
+
+`make -j3 signoff` is the full run: every level to GDS, `signoff run` on
+each level and the project's own checks, each item leaving its verdict in
+`build/signoff/ITEM.result`. With `-j3` the partition's items run beside the
+top's flow. Each level's flow runs at a fixed thread count (partition 6, top
+7, `PARTITION_THREADS` and `TOP_THREADS`), because the detailed route's
+result depends on it. At those counts a clean clone rebuilds the recorded
+databases exactly, in about 4.5 hours on 15 cores and 47 GB (runs/release.rst).
 
 ## Layout of the repository
 
@@ -120,25 +134,24 @@ should be a link to a folder outside the checkout.
 Four targets that `signoff` does not measure have checks of their own
 (doc/checks.rst): `make scan-shift-partition scan-shift-top four-state
 check-cells flat-timing`, and `make checks-bad` runs each on a spoiled input,
-where it must fail. On the routed levels at three node credits
-(partition-route-7, top-route-6) the scan shift passed on all 43 chains of
-the top (1,061 s) and, on partition-route-7 before, on the partition's 4;
-the four-state run passed 3,668 checks, check-cells passed, and flat timing
-failed on setup (-22.5 ps), on hold at FF (-0.9 ps) and on clock insertion
-and skew (figures above). `make signoff` builds every level to GDS and runs
-`signoff run` on each level and these checks.
+where it must fail. In release 1.0 the scan shift passed on all 43 chains
+of the top and the partition's 4, the four-state run passed 3,668 checks,
+check-cells passed, and flat timing failed on setup (-22.5 ps), on hold at
+FF (-0.9 ps) and on clock insertion and skew (figures above).
 
 ## Open items
 
 See `signoff/pending` and the run records in runs/. In short:
 
-* neither level passes sign-off. The partition misses hold at FF by 1.2 ps
-  on two scan_in links and slew on 18 loader pins (partition-signoff-4);
-  the top misses slew on 40 u_merge_2 inputs (top-signoff-5). A repair ECO
-  on the routed databases met these in the timer, but its detailed route
-  stalled at 279 to 487 violations on the large nets that `repair_design`
-  split (runs/eco.rst). The next trial swaps slew drivers to their LVT
-  twins, which keeps every wire, and adds hold buffers alone,
+* neither level passes sign-off. After the partition's ECO its slack and
+  electrical checks pass (partition-signoff-5). The top misses slew on 40
+  u_merge_2 inputs (350.4 ps, release 1.0). Its ECO resizes their driver
+  (300.9 ps in the timer), but the detailed route of that ECO has not
+  finished (top-eco-9 ran out of memory beside the release run), so it is
+  outside the chain (runs/eco.rst),
+* the top has not been rebuilt and signed off on the repaired partition's
+  views. `signoff run --only slack,electrical` on top-route-6 with those
+  views read the release figures,
 * the partition's clock slew at TT (97.0 ps against 60 on the flops of the
   directly driven delta-register gates). Four ways of giving those flops
   short clock nets failed to route in the loader patch, and larger gates
