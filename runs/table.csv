@@ -74,3 +74,6 @@ bvh_partition repair ECO (one hold buffer; Vt swaps made and undone before the r
 bvh_partition repair ECO (one hold buffer; two Vt swaps after the route; 0 violations; 27 min at 4 threads),0.0032,0,0.0021,,0,,partition-eco-14
 bvh_partition sign-off (24 passed; clocks and goals open),0.0032,0,0.0015,,0,21247,partition-signoff-5
 bvh_top repair ECO (driver of the 40 slew pins resized to BUFx16f; 83 violations at 60% of the second attempt's first pass; ended for lack of memory; not kept),0.0250,0,-0.0001,,,,top-eco-9
+bvh_partition release 1.0 (make -j3 signoff on a clean clone of 52f960d; same database as partition-route-7; SIGNOFF OPEN; 24 passed),0.0032,0,-0.0012,,0,21247,release-1.0
+bvh_top release 1.0 (same database as top-route-6; SIGNOFF OPEN; 27 passed),0.0175,0,0.0014,,0,241019,release-1.0
+bvh_top slack and electrical on top-route-6 with partition-eco-14's views (setup and hold as in release 1.0; slew open),0.0175,0,0.0014,,,,top-signoff-6

@@ -39,7 +39,9 @@ at TT and the outline goal open. The top passes 27, meets setup (+17.5 ps)
 and hold (+1.4 ps) in every mode and corner, and leaves slew on 40 u_merge_2
 inputs (350.4 ps), the levels and the outline goal open. The scan shift,
 four-state and cell checks pass, and flat timing fails. `signoff run
---release` fails on both levels, as it does while anything is open.
+--release` failed on the partition, as it does while anything is open. On
+the top it had failed electrical and not yet finished when this was
+written.
 
 After the release the partition's repair ECO joined the chain (runs/eco.rst).
 One hold buffer on the scan_in[2] link and two Vt swaps applied after the
@@ -91,9 +93,9 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit bd9058f) passed all
-twelve steps in about 17 minutes, most of it the two levels' function runs
-(1,015 s), which run beside the flow. The top's mutants now pass at 27 of 30.
+A rehearsal on a clean clone with an empty HOME (commit 0779f92) passed all
+twelve steps in 16.5 minutes, most of it the two levels' function runs,
+which run beside the flow. The top's mutants pass at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
 `make partition-final`, `make partition-views`, `make top-final`,
@@ -151,7 +153,7 @@ See `signoff/pending` and the run records in runs/. In short:
   outside the chain (runs/eco.rst),
 * the top has not been rebuilt and signed off on the repaired partition's
   views. `signoff run --only slack,electrical` on top-route-6 with those
-  views read the release figures,
+  views (top-signoff-6) read the release figures,
 * the partition's clock slew at TT (97.0 ps against 60 on the flops of the
   directly driven delta-register gates). Four ways of giving those flops
   short clock nets failed to route in the loader patch, and larger gates
@@ -169,9 +171,9 @@ See `signoff/pending` and the run records in runs/. In short:
 * flat timing: setup -22.5 ps on m_axis_tready into u_output's beat gate,
   which is clocked about 210 ps ahead of the registers, and hold -0.9 ps at
   FF,
-* the hand-off views build (`make views`) and read back within 0.001 ps of
-  partition-signoff-4 and top-signoff-5, but release 1.0 and its
-  `signoff run --release` wait on a signed-off build,
+* the hand-off views of release 1.0 build from the clean clone and their
+  SDC reads back within 0.001 ps of its sign-off runs (runs/release.rst),
+  but the release is not signed off,
 * a top sign-off run takes about 76 minutes at 12 cores, a top detailed
   route about an hour at 7 threads, and the full top scan shift simulation
   about 18 minutes.
