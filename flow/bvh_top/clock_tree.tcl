@@ -189,6 +189,58 @@ proc root_offsets {groups target} {
     return $offsets
 }
 
+# Latency inside a block from its timing view: the rising clock_tree_path
+# arcs of one clock pin, as {min max} in ps. A view without them stops the
+# stage, since a typed figure would go stale with the next block layout.
+proc view_clock_latency {view pin_name} {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    if {![regexp {time_unit\s*:\s*"?1(ns|ps)"?} $text -> unit]} {
+        error "view_clock_latency: no time_unit in $view"
+    }
+    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+    set latency [dict create]
+    set in_pin 0
+    set depth 0
+    set type ""
+    set sense ""
+    set in_rise 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {!$in_pin} {
+            if {[regexp {^pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name] && $name eq $pin_name} {
+                set in_pin 1
+                set depth 1
+            }
+            continue
+        }
+        if {[regexp {^timing\s*\(\s*\)\s*\{} $line]} {
+            set type ""
+            set sense ""
+        }
+        regexp {^timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type
+        regexp {^timing_sense\s*:\s*"?(\w+)"?\s*;} $line -> sense
+        if {[regexp {^cell_rise\s*\(} $line]} {
+            set in_rise 1
+        }
+        if {$in_rise && [regexp {^values\s*\(\s*"([^"]+)"} $line -> values]} {
+            set in_rise 0
+            if {$sense eq "positive_unate" && [regexp {^(min|max)_clock_tree_path$} $type -> bound]} {
+                dict set latency $bound [expr {$scale * [lindex [split $values ,] 0]}]
+            }
+        }
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth <= 0} {
+            break
+        }
+    }
+    if {![dict exists $latency min] || ![dict exists $latency max]} {
+        error "view_clock_latency: no rising clock_tree_path arcs on $pin_name in $view"
+    }
+    return [list [dict get $latency min] [dict get $latency max]]
+}
+
 # Partition clock pins and the top's registers by unit: late rising
 # arrival, least, mean and greatest, in ps
 proc report_clock_arrivals {file} {

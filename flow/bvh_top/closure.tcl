@@ -35,10 +35,6 @@ set register_tolerance 25.0
 # to and from its registers.
 set register_late_tolerance 60.0
 
-# Clock latency inside a partition at SS, the mean of the rising
-# clock_tree_path arcs of its routed timing view (233 and 300 ps,
-# partition-route-3)
-set partition_clock_latency 266.0
 set setup_margin 10
 set hold_margin 20
 set hold_buffer_percent 25

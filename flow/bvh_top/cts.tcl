@@ -266,6 +266,17 @@ foreach inst [$block getInsts] {
         lappend pin_arrivals [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
     }
 }
+
+# Latency inside a partition, the mean of the earliest and latest register
+# in the SS view that the timer reads, since the trees are built for SS
+if {![info exists ::env(EXTRA_LIBS_SS)]} {
+    error "no partition timing view for SS"
+}
+set partition_view [lindex $::env(EXTRA_LIBS_SS) 0]
+lassign [view_clock_latency $partition_view core_clk] partition_latency_min partition_latency_max
+set partition_clock_latency [expr {($partition_latency_min + $partition_latency_max) / 2.0}]
+puts [format "partition clock latency: %.1f ps (%.1f to %.1f ps, %s)" $partition_clock_latency \
+    $partition_latency_min $partition_latency_max [file tail $partition_view]]
 set register_target [expr {[mean_of $pin_arrivals] + $partition_clock_latency}]
 set groups {}
 foreach inst [lsort [lmap inst [$block getInsts] {$inst getName}]] {
@@ -348,6 +359,39 @@ for {set round 0} {$round < 3} {incr round} {
 # By now only a few leaves are a whole buffer short of the median. A
 # partition's clock pin counts with the latency inside it.
 balance_leaves $clock_delay_buffer $clock_delay_step $clock_balance_percentile 3 $partition_clock_latency
+
+# Skew between top and partition registers
+# A partition's registers sit between the least and greatest latency of its
+# view after its clock pin.
+set top_arrivals {}
+set partition_earliest {}
+set partition_latest {}
+set partition_means {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend partition_earliest [expr {$arrival + $partition_latency_min}]
+        lappend partition_latest [expr {$arrival + $partition_latency_max}]
+        lappend partition_means [expr {$arrival + $partition_clock_latency}]
+    } else {
+        lappend top_arrivals $arrival
+    }
+}
+set all_earliest [concat $top_arrivals $partition_earliest]
+set all_latest [concat $top_arrivals $partition_latest]
+set channel [open $build_dir/reports/4_cts.register_skew.rpt w]
+puts $channel [format "%-20s %6s %8s %8s %8s" registers pins least mean greatest]
+puts $channel [format "%-20s %6d %8.1f %8.1f %8.1f" top [llength $top_arrivals] \
+    [tcl::mathfunc::min {*}$top_arrivals] [mean_of $top_arrivals] [tcl::mathfunc::max {*}$top_arrivals]]
+puts $channel [format "%-20s %6d %8.1f %8.1f %8.1f" partitions [llength $partition_means] \
+    [tcl::mathfunc::min {*}$partition_earliest] [mean_of $partition_means] [tcl::mathfunc::max {*}$partition_latest]]
+puts $channel [format "top to partition mean %.1f ps, skew across both %.1f ps" \
+    [expr {[mean_of $top_arrivals] - [mean_of $partition_means]}] \
+    [expr {[tcl::mathfunc::max {*}$all_latest] - [tcl::mathfunc::min {*}$all_earliest]}]]
+close $channel
+puts [format "register skew: top mean %.1f ps, partition mean %.1f ps, skew across both %.1f ps" \
+    [mean_of $top_arrivals] [mean_of $partition_means] \
+    [expr {[tcl::mathfunc::max {*}$all_latest] - [tcl::mathfunc::min {*}$all_earliest]}]]
 
 # Clock buffers by kind
 set kinds {spine {clock_trunk* clock_branch* clock_tap*} roots {clock_registers* clock_gates*}

@@ -92,7 +92,7 @@ TOP_CLOSURE := $(call hashed,$(TOP_FLOW)/closure.tcl $(TOP_FLOW)/clock_tree.tcl 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,$(TOP_FLOW)/cts.tcl)
 	@$(call run_logged,$(TOP_LOGS)/4_cts.log,\
 	  $(TOP_TREE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
-	@grep -h "^4_cts\|^clock trunk\|^ctrl_clk" $(TOP_LOGS)/4_cts.log
+	@grep -h "^4_cts\|^clock trunk\|^ctrl_clk\|^partition clock latency\|^register skew" $(TOP_LOGS)/4_cts.log
 
 # Global route with repair and fill, then detailed route
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/global_route.tcl)

@@ -2,8 +2,9 @@
 //
 // Each reset is synchronized in its own domain, and ctrl_rst_n is also
 // synchronized into the core domain to form the both-resets line, which alone
-// clears the stream flags. Core lines leave here at depth 2 for the spine and
-// at depth 6 for the west units, and every unit registers them once more, so
+// clears the stream flags, and only once both resets have been low together
+// for nine cycles. Core lines leave here at depth 2 for the spine and at
+// depth 6 for the west units, and every unit registers them once more, so
 // every core flop comes out of reset at depth 7. The batch-running flag is
 // set by the first input beat and cleared by the done pulse from the output
 // stage, or, after a core reset caught a batch, once both packets are closed.
@@ -50,9 +51,12 @@ module bvh_reset
   // the output stage registers it, and the first beat is seen one cycle late.
   localparam logic [31:0] CYCLE_START = 32'(2 - 4);
   localparam int WEST_PADS = 4;
+  localparam int TOGETHER_CYCLES = 8;
 
   logic                      core_sync_n;
   logic                      ctrl_core_sync_n;
+  logic                      both_low;
+  logic [TOGETHER_CYCLES-1:0] both_history;
   logic                      rst_q_n;
   logic                      both_q_n;
   logic [2:0]                reset_age;
@@ -86,7 +90,19 @@ module bvh_reset
 
   assign core_rst_fast_n = core_sync_n;
   assign spine_rst_n = core_sync_n;
-  assign spine_both_rst_n = core_sync_n || ctrl_core_sync_n;
+
+  // Both resets count as together only from the ninth consecutive cycle in
+  // which both synchronized lines are low. A shorter overlap, such as one
+  // reset caught at the tail of the other, must act as two resets alone and
+  // keep the stream flags and the m_axis register. A shift register rather
+  // than a counter, so that four-state simulation leaves no X after reset.
+  assign both_low = !core_sync_n && !ctrl_core_sync_n;
+
+  always_ff @(posedge core_clk) begin
+    both_history <= {both_history[TOGETHER_CYCLES-2:0], both_low};
+  end
+
+  assign spine_both_rst_n = !(both_low && &both_history);
 
   // West pads
   wire [WEST_PADS:0] pad_n;
