@@ -219,8 +219,8 @@ with a rising edge of ``core_clk``. Paths between the two domains are timed
 as synchronous and have no synchronizers. The constraints assume no offset
 between the clocks at the ports, so any offset counts against the block's
 clock uncertainty (40 ps for setup and 8 ps for hold) on those paths. No
-phase or enable signal is needed, because the block finds the ``ctrl_clk``
-phase itself.
+phase or enable signal is needed. Only CTRL.enable crosses from ``ctrl_clk``
+to ``core_clk``, as a level, so the core needs no ``ctrl_clk`` phase.
 
 Inside the block, ``ctrl_clk`` now runs a copy of ``core_clk``'s trunk path
 to the register block, with the same buffers at the same steps a few um
@@ -338,14 +338,20 @@ completes before the listed edge counts as done.
      - 16 core_clk cycles (20 ns)
      - ``s_axis_tready`` low from edge 3, and no new ``m_axis`` beat offered
        from edge 8
-     - ``s_axis_tready`` within 8 core_clk cycles
+     - ``s_axis_tready`` within 8 core_clk cycles. After a reset that
+       abandoned a batch whose input was complete, 15 cycles if no output
+       beat is left to send, else 8 cycles after the held or closing beat
+       is accepted.
    * - ``ctrl_rst_n`` alone
      - 8 ctrl_clk cycles (20 ns)
      - every AXI4-Lite ready and valid output low from edge 3
      - the AXI4-Lite ready signals within 4 ctrl_clk cycles
    * - Both
-     - asserted together, each for at least its own minimum
-     - as for each alone
+     - each for at least its own minimum, and both low together for more
+       than 10 core_clk cycles (12.5 ns). Under 8 cycles together they act
+       as two resets alone, and 8 to 10 cycles can act either way.
+     - as for each alone, and ``m_axis_tvalid`` low from edge 17 after the
+       later pin falls
      - as for each alone
 
 .. list-table:: What each reset does at the ports
@@ -364,8 +370,9 @@ completes before the listed edge counts as done.
        unit can go on sending. The L2 port must accept the held beat and the
        closing beat, and treat a packet that ends in an aborted beat as lost.
    * - ``ctrl_rst_n`` alone
-     - Returns the registers to their reset values (CTRL.enable 0) and holds
-       the AXI4-Lite ready signals low. The streams go on, and the core
+     - Returns CTRL and ERROR to their reset values (CTRL.enable 0) and
+       holds the AXI4-Lite ready signals low. CYCLES, ROOT and COUNT keep
+       their values. The streams go on, and the core
        finishes the batch in flight and then, with CTRL.enable at 0, takes
        no new one.
      - The AXI4-Lite master must be reset by the same ``ctrl_rst_n``,

@@ -36,6 +36,13 @@ Both resets are synchronized inside the block, so they may be asserted and
 released at any time. The minimum assertion is 16 ``core_clk`` cycles for
 ``core_rst_n`` and 8 ``ctrl_clk`` cycles for ``ctrl_rst_n``.
 
+The two resets count as asserted together when both pins are low at the same
+time for more than 10 ``core_clk`` cycles (12.5 ns). Two resets asserted for
+their minimum lengths with falling edges at most 5 ``core_clk`` cycles apart
+do so. When both pins are low together for less than 8 ``core_clk`` cycles
+(10 ns), for example when one reset catches the tail of the other, each acts
+as it does alone. An overlap of 8 to 10 cycles can give either outcome.
+
 A reset acts only once it has passed its synchronizer, so the ports keep
 working for a few cycles after a reset pin falls. A transfer that completes
 in those cycles counts as done (an accepted input beat belongs to the packet
@@ -60,12 +67,21 @@ edge N arrives, so no transfer completes at edge N or later.
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` low
      - 3
+   * - both, counted as together
+     - ``m_axis_tvalid`` low, so an offered beat is withdrawn (edges of
+       ``core_clk`` after the later of the two pins falls)
+     - 17
 
 A port never accepts a transfer while the logic behind it is in reset, so a
 master that drives a request in the first cycle after a reset is released
-simply sees its ready held low for a few more cycles. ``s_axis_tready`` rises
-at most 8 ``core_clk`` cycles after ``core_rst_n`` rises, and the AXI4-Lite
-ready signals at most 4 ``ctrl_clk`` cycles after ``ctrl_rst_n`` rises. An
+simply sees its ready held low for a few more cycles. The AXI4-Lite ready
+signals rise at most 4 ``ctrl_clk`` cycles after ``ctrl_rst_n`` rises.
+``s_axis_tready`` rises at most 8 ``core_clk`` cycles after ``core_rst_n``
+rises when no batch was running or when the rest of an input packet is to be
+dropped. When the reset abandoned a batch whose input was complete, it rises
+once the output packet is closed. That is 15 cycles after ``core_rst_n``
+rises when no output beat is left to send, and otherwise 8 cycles after the
+held beat or the closing beat, whichever is accepted last. An
 ERROR event of a batch that a core reset aborts is lost if it has not reached
 the register block when the reset acts, while ERROR.aborted is always set.
 
@@ -114,10 +130,9 @@ and a batch holds 1 to 2,048 leaves. One batch is in the engine at a time.
 * While the batch loads, ``s_axis_tready`` is high and the engine takes one
   beat a cycle.
 * After ``TLAST`` is accepted, ``s_axis_tready`` stays low until the batch's
-  last output beat has been accepted on ``m_axis``. It rises again 6 cycles
-  after that beat, once the end of the batch has passed back west through
-  the four merge stops. A source must not count on an exact figure, since it
-  follows the spine's pipeline depth.
+  last output beat has been accepted on ``m_axis``. It rises again at most
+  6 cycles after that beat, once the end of the batch has passed back west
+  through the four merge stops.
 * Keys must not decrease within a batch. Equal keys are fine. If a key is
   smaller than the one before it, ``ERROR.unsorted`` is set and the batch is
   still built by the same rules (the tree is valid but poor, and the batch
@@ -127,6 +142,8 @@ and a batch holds 1 to 2,048 leaves. One batch is in the engine at a time.
   The beats after it are accepted and thrown away, up to and including the
   next ``TLAST``. ``s_axis_tready`` then stays low until the cut batch has
   finished.
+* Beats thrown away after an oversize cut or a core reset never set
+  ``ERROR.unsorted``.
 
 Output stream
 -------------
@@ -227,28 +244,40 @@ A core reset in the middle of a batch
 
 ``core_rst_n`` resets the engine, but the stream neighbours are not reset
 with it. Three flags at the stream ports remember the state of the two
-packets: input open (a beat without ``TLAST`` accepted since the last
-``TLAST``), output open, and batch running (first beat accepted, last output
-beat not yet accepted). These flags and the ``m_axis`` output register are
-cleared only while ``core_rst_n`` and ``ctrl_rst_n`` are asserted together.
+packets: input open (a beat without ``TLAST`` accepted on ``s_axis`` since
+the last ``TLAST``), output open (a beat without ``TLAST`` accepted on
+``m_axis`` since the last ``TLAST``), and batch running (first beat
+accepted, last output beat not yet accepted). These flags and the ``m_axis`` output register are
+cleared only when ``core_rst_n`` and ``ctrl_rst_n`` count as asserted
+together (see "Clocks and resets").
 
 * During the reset ``s_axis_tready`` is low. A beat offered on ``m_axis`` stays
   offered, unchanged, until it is accepted, and no new beat is offered.
-* After the reset, if the batch was running, ``ERROR.aborted`` is set.
+* If the batch was running, ``ERROR.aborted`` is set at every ``ctrl_clk``
+  edge from ``core_clk`` edge 14 after ``core_rst_n`` falls to ``core_clk``
+  edge 6 after it rises, so a clear written in that time has no effect.
 * If the input packet was open, the input stage accepts and throws away
   beats up to and including the next ``TLAST``.
 * If the output packet is still open once any held beat has been accepted,
   one closing beat is sent: node index ``0xFFFF``, both references
-  ``0xFFFF``, the aborted flag, a zero box and ``TLAST``.
+  ``0xFFFF``, the aborted flag, a zero box and ``TLAST``. A reset that
+  catches a batch before any of its output beats has been accepted sends no
+  closing beat.
+* A batch whose ``TLAST`` beat is still offered when the reset acts counts
+  as running. ``ERROR.aborted`` is set, the held beat closes the packet, no
+  closing beat follows, and CYCLES, ROOT and COUNT stay 0.
 * No new batch is accepted until both have finished.
 
 When both resets are asserted together the whole block returns to its reset
 state, and the stream neighbours are expected to be reset too.
 
-A ``ctrl_rst_n`` alone returns the registers to their reset values
-(``CTRL.enable`` goes to 0) and holds the AXI4-Lite ready signals low. The
-core finishes the batch in flight and, with ``CTRL.enable`` at 0, takes no
-new one. An AXI4-Lite access that has been accepted but not answered when
+A ``ctrl_rst_n`` alone returns CTRL and ERROR to their reset values
+(``CTRL.enable`` goes to 0) and holds the AXI4-Lite ready signals low.
+CYCLES, ROOT and COUNT are held in the core domain and keep their values,
+and a batch that ends during the reset still updates them. An unsorted or
+oversize event that reaches the register block while it is in reset is
+lost. The core finishes the batch in flight and, with ``CTRL.enable`` at 0,
+takes no new one. An AXI4-Lite access that has been accepted but not answered when
 ``ctrl_rst_n`` is asserted is lost, so the AXI4-Lite master must be reset by
 the same ``ctrl_rst_n``.
 
@@ -332,7 +361,8 @@ bit is set are written.
      - 0
      - 11:0: last batch's leaf count
 
-ERROR bits are sticky and are cleared by writing 1. An event that sets a bit
+Bits that the table does not list read as 0 and ignore writes (CTRL bits
+31:1, for example). ERROR bits are sticky and are cleared by writing 1. An event that sets a bit
 in the same cycle as a write clears it leaves the bit set. CYCLES counts
 ``core_clk`` cycles from the one in which the first input beat is accepted
 to the one in which the last output beat is accepted, both included. CYCLES,

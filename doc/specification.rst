@@ -480,11 +480,10 @@ corner, edge-aligned. Paths between them are timed as synchronous, so there
 are no synchronizers between the two domains. Uncertainty is 40 ps for setup
 and 8 ps for hold in every mode.
 
-Two rules make the crossings safe. A core event for the ctrl domain is held
-for two core cycles, and any two consecutive core cycles contain exactly one
-ctrl edge, so the event is seen once. In the other direction the core learns
-the ctrl phase from a toggle register in the ctrl domain, so that it acts
-once on a ctrl pulse that lasts two core cycles.
+A core event for the ctrl domain is held for two core cycles, and any two
+consecutive core cycles contain exactly one ctrl edge, so the event is seen
+once. In the other direction only CTRL.enable crosses, as a level that the
+input stage reads when a batch would start, so the core needs no ctrl phase.
 
 Resets
 ~~~~~~
@@ -500,7 +499,13 @@ registers take the synchronizer output directly.
 
 ``ctrl_rst_n`` is also synchronized on ``core_clk``. Together with the core
 reset it forms the both-resets line, which follows the core distribution to
-the stream-port flags and the m_axis register.
+the stream-port flags and the m_axis register. The line is asserted only from
+the ninth consecutive core cycle in which both synchronized resets are low. A
+reset that catches the last few cycles of the other, which the stream
+neighbours do not see as a joint reset, then acts as two resets alone and
+keeps the flags and the held beat. An overlap of at least 10 cycles at the
+pins always reaches the ninth cycle, and one of under 8 never does, since
+each pin edge can be sampled one cycle early or late.
 
 .. list-table:: Reset length
    :header-rows: 1
@@ -531,8 +536,10 @@ all that is 1 + 7 + 8 = 16 cycles.
 A ctrl reset alone needs only its sampling cycle and the two synchronizer
 stages. We give it the same 20 ns as the core reset, because the
 both-resets line is formed in the core domain. Two resets asserted together
-for their minimum length then overlap there for nearly their whole length,
-which is enough for the flags and the m_axis register to be cleared.
+for their minimum length then overlap there for nearly 16 core cycles, well
+past the nine that the line waits for. The line then reaches the m_axis
+register four spine stages and one port register later, so a held beat is
+withdrawn from the 17th core edge after the later pin falls.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 outputs come from registers on the same distribution, so they are low in
@@ -568,7 +575,8 @@ design review*, case 9).
    * - Registers
      - CYCLES, ROOT and COUNT cleared, STATUS bit 1 set during reset,
        ERROR.aborted set if a batch was running
-     - reset values, so CTRL.enable is 0
+     - CTRL and ERROR to reset values, so CTRL.enable is 0. CYCLES, ROOT
+       and COUNT are kept in the core domain and keep their values
      - reset values
    * - AXI4-Lite
      - unaffected
