@@ -51,6 +51,11 @@ set route_slew_margin 25
 # registers. A second round works on that.
 set route_repair_rounds 2
 
+# The trunk and spine tree keep twice the width and spacing through
+# detailed routing. Without the rule the trunk routed on minimum-width M4 at
+# 61.7 ps per 100 um, about 450 ps to the partition pins against 320.
+set keep_clock_rules {clock_trunk}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

@@ -12,16 +12,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Non-default rules
 # The tree builder gave its upper clock nets double spacing. With those and
 # the fill in place, the partition's first detailed route took 15 minutes for
-# each tenth of its first pass; without them it took under two.
+# each tenth of its first pass; without them it took under two. The rules
+# named in keep_clock_rules stay, which keeps the top's trunk at twice the
+# width and spacing, its delay budget's assumption.
 remove_fillers
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr cleared
-    }
+if {![info exists keep_clock_rules]} {
+    set keep_clock_rules {}
 }
-puts "detail_route: non-default rules taken off $cleared nets"
+set cleared 0
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    if {[$rule getName] in $keep_clock_rules} {
+        incr kept
+        continue
+    }
+    $net setNonDefaultRule NULL
+    incr cleared
+}
+if {[llength $keep_clock_rules] && $kept == 0} {
+    error "detail_route: no net carries the rules $keep_clock_rules"
+}
+puts "detail_route: non-default rules taken off $cleared nets, kept on $kept"
 
 detailed_route \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
