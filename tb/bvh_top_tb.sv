@@ -367,11 +367,40 @@ module bvh_top_tb;
   localparam int CORE_OUTPUT_HELD_EDGE = 8;
   localparam int CTRL_PORT_HELD_EDGE = 3;
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   int reset_input_beats = 0;
   int reset_output_beats = 0;
-  bit previous_joint = 1'b0;
   bit source_stop = 1'b0;
   bit source_busy = 1'b0;
+
+  // Both pins low together. Over 10 core cycles the two resets count as one,
+  // under 8 each acts alone, and 8 to 10 can go either way. A joint reset
+  // withdraws a held m_axis beat from edge 17 after the later pin falls.
+  localparam int JOINT_OVERLAP = 10;
+  localparam int EITHER_OVERLAP = 8;
+  localparam int JOINT_WITHDRAW_EDGE = 17;
+  int overlap_edges = 0;
+  int later_fall_edges = 0;
+  bit joint = 1'b0;
+  bit either_allowed = 1'b0;
+  bit either_watch = 1'b0;
+  bit either_joint = 1'b0;
+  bit streams_unknown = 1'b0;
+
+  // A core reset that aborts a batch sets ERROR.aborted at ctrl edges up to
+  // core edge 7 after core_rst_n rises. We settle the bit once that edge has
+  // passed, and call it uncertain when a ctrl reset ended too close to it for
+  // the register block to be surely out of reset in time.
+  localparam int ABORT_EVENT_END_EDGE = 7;
+  localparam int CTRL_RELEASE_MARGIN = 10;
+  bit abort_window = 1'b0;
+  longint ctrl_release_cycle = -1000;
+  bit previous_ctrl_rst_n = 1'b1;
+
+  // Output of an aborted batch
+  beat_t held_beat = '0;
+  int held_beats_taken = 0;
+  int closing_beats_taken = 0;
 
   // Enable as written, for the rule that a disabled idle engine takes no beat
   bit enable_value = 1'b0;
@@ -495,6 +524,7 @@ module bvh_top_tb;
       if (!batch_aborted) expected_error |= ERROR_ABORTED;
       uncertain_error |= batch_events;
       batch_aborted = 1'b1;
+      abort_window = 1'b1;
     end
     if (input_open) dropping = 1'b1;
     results_cleared = 1'b1;
@@ -505,6 +535,20 @@ module bvh_top_tb;
     if (batch_active && batch_aborted) begin
       output_cut = 1'b1;
       held_pending = m_axis_tvalid && m_axis_tdata != CLOSING_BEAT;
+      held_beat = m_axis_tdata;
+    end
+  endfunction
+
+  // Once no ctrl edge can set ERROR.aborted any more. A ctrl reset still on
+  // clears it, and one that ended well before leaves it set.
+  function automatic void settle_aborted();
+    abort_window = 1'b0;
+    if (!ctrl_rst_n) begin
+      expected_error &= ~ERROR_ABORTED;
+      uncertain_error &= ~ERROR_ABORTED;
+    end else begin
+      expected_error |= ERROR_ABORTED;
+      if (core_cycle - ctrl_release_cycle < CTRL_RELEASE_MARGIN) uncertain_error |= ERROR_ABORTED;
     end
   endfunction
 
@@ -514,6 +558,8 @@ module bvh_top_tb;
     batch_aborted = 1'b0;
     held_pending = 1'b0;
     output_cut = 1'b0;
+    abort_window = 1'b0;
+    streams_unknown = 1'b0;
     input_open = 1'b0;
     output_open = 1'b0;
     dropping = 1'b0;
@@ -647,9 +693,12 @@ module bvh_top_tb;
         if (m_axis_tdata == CLOSING_BEAT) begin
           if (!output_open) fail("closing beat sent for an output packet that was not open");
           if (!m_axis_tlast) fail("closing beat without TLAST");
+          closing_beats_taken++;
           finish_batch();
         end else if (held_pending) begin
           held_pending = 1'b0;
+          held_beats_taken++;
+          if (m_axis_tdata != held_beat) fail("the beat held across a core reset changed before it was taken");
           check_node_beat();
           if (m_axis_tlast) finish_batch();
         end else begin
@@ -756,8 +805,9 @@ module bvh_top_tb;
   endfunction
 
   // Both resets clear the output register, so a held beat may go, but the
-  // port must still offer nothing new once the reset has reached it
-  function automatic void monitor_joint_reset();
+  // port must still offer nothing new once the reset has reached it. The
+  // joint rules hold until the withdraw edge, even if a pin has risen.
+  function automatic void monitor_joint_reset(input bit together);
     bit stalled;
     stalled = previous_m_valid && !previous_m_accept && m_axis_tdata == previous_m_data &&
               m_axis_tlast == previous_m_last;
@@ -769,32 +819,83 @@ module bvh_top_tb;
       fail($sformatf("new m_axis beat offered at core edge %0d after both resets fell, expected none from edge %0d (%s)",
                      core_reset_edges + 1, CORE_OUTPUT_HELD_EDGE, bench_model::describe(m_axis_tdata)));
     end
-    joint_reset();
+    if (later_fall_edges >= JOINT_WITHDRAW_EDGE - 1 && m_axis_tvalid) begin
+      fail($sformatf("m_axis_tvalid high at core edge %0d after the later reset pin fell, expected low from edge %0d",
+                     later_fall_edges + 1, JOINT_WITHDRAW_EDGE));
+    end
+    if (previous_m_valid && !previous_m_accept && !m_axis_tvalid) begin
+      $display("note: held m_axis beat withdrawn from core edge %0d after the later reset pin fell", later_fall_edges + 1);
+    end
+    if (together) joint_reset();
     previous_m_valid = m_axis_tvalid;
     previous_m_accept = m_axis_tvalid && m_axis_tready;
     previous_m_data = m_axis_tdata;
     previous_m_last = m_axis_tlast;
   endfunction
 
+  // An overlap of 8 to 10 cycles has just ended. The bench can follow it
+  // only in a test that allows it and with a beat held to show the outcome.
+  function automatic void start_either_watch();
+    if (!either_allowed) begin
+      fail($sformatf("bench: resets low together for %0d core cycles, where either outcome is allowed",
+                     overlap_edges));
+    end else if (!previous_m_valid || previous_m_accept) begin
+      fail($sformatf("bench: no m_axis beat held across an overlap of %0d core cycles", overlap_edges));
+    end else begin
+      either_watch = 1'b1;
+    end
+  endfunction
+
+  // Withdrawn at the joint edge: the overlap acted as together. The stream
+  // neighbours were not reset with the block, so the bench no longer knows
+  // the packets and the test must reset both to go on.
+  function automatic void settle_either_watch();
+    either_watch = 1'b0;
+    if (!previous_m_valid || previous_m_accept) begin
+      fail("bench: the beat held across an overlap in the band was taken before the joint edge");
+    end else if (!m_axis_tvalid) begin
+      $display("note: an overlap in the band acted as together, held beat withdrawn from core edge %0d",
+               later_fall_edges + 1);
+      joint_reset();
+      streams_unknown = 1'b1;
+      either_joint = 1'b1;
+      previous_m_valid = 1'b0;
+    end
+  endfunction
+
   always @(core_sample) begin
-    bit joint;
-    joint = !core_rst_n && !ctrl_rst_n;
+    bit together;
+    together = !core_rst_n && !ctrl_rst_n;
+    if (together && overlap_edges == 0) later_fall_edges = 0;
+    if (!previous_ctrl_rst_n && ctrl_rst_n) ctrl_release_cycle = core_cycle;
+
     if (judging) begin
+      if (together && overlap_edges >= JOINT_OVERLAP) joint = 1'b1;
+      if (joint && !together && later_fall_edges >= JOINT_WITHDRAW_EDGE - 1) begin
+        joint = 1'b0;
+        if (m_axis_tvalid) fail("m_axis beat still offered after both resets");
+        previous_m_valid = 1'b0;
+      end
+      if (!together && overlap_edges >= EITHER_OVERLAP && overlap_edges <= JOINT_OVERLAP) start_either_watch();
+      if (either_watch && later_fall_edges == JOINT_WITHDRAW_EDGE - 1) settle_either_watch();
+
       if (joint) begin
-        monitor_joint_reset();
+        monitor_joint_reset(together);
       end else begin
-        if (previous_joint) begin
-          if (m_axis_tvalid) fail("m_axis beat still offered after both resets");
-          previous_m_valid = 1'b0;
-        end
         if (!core_rst_n && core_reset_edges == CORE_READY_HELD_EDGE - 1) core_reset_acts();
         if (!core_rst_n && core_reset_edges == CORE_OUTPUT_HELD_EDGE - 1) core_reset_cuts_output();
-        monitor_input();
-        monitor_output();
+        if (abort_window && core_release_edges == ABORT_EVENT_END_EDGE) settle_aborted();
+        if (!streams_unknown) begin
+          monitor_input();
+          monitor_output();
+        end
       end
     end
-    previous_joint = joint;
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges = core_rst_n ? core_release_edges + 1 : 0;
+    overlap_edges = together ? overlap_edges + 1 : 0;
+    later_fall_edges++;
+    previous_ctrl_rst_n = ctrl_rst_n;
 
     // The next core edge is a ctrl edge
     if (!ctrl_clk) monitor_register_port();
@@ -1936,6 +2037,133 @@ module bvh_top_tb;
     end
   endtask
 
+  // One reset catches the tail of the other, with a node beat held and the
+  // sort unit and the sink left running. An overlap of 8 may also act as
+  // together, and the round then ends with a joint reset, because the bench
+  // no longer knows the packets.
+  task automatic overlap_round(input bit ctrl_first, input int overlap);
+    string what;
+    int lead;
+    longint base;
+    longint output_base;
+    longint fall_cycle;
+    longint loaded;
+    int aborted_base;
+    int completed_base;
+    int held_base;
+    int closing_base;
+    logic [2:0] aborted_expected;
+
+    what = $sformatf("%0s reset first, %0d-cycle overlap", ctrl_first ? "ctrl" : "core", overlap);
+    lead = 16 - overlap;
+    set_enable(1'b1);
+    sink_ready_percent = 0;
+    make_random_keys(1000);
+    fill_boxes(2);
+    prepare_expected();
+    base = s_accept_count;
+    output_base = m_accept_count;
+    aborted_base = aborted_batches;
+    completed_base = completed_batches;
+    held_base = held_beats_taken;
+    closing_base = closing_beats_taken;
+    fork
+      send_packet(100);
+    join_none
+
+    // About 400 beats in, with a node beat offered
+    wait_accepted(base + 400 - (ctrl_first ? lead : 0), 1000, what);
+    while (!m_axis_tvalid) begin
+      @(core_drive);
+      if (s_accept_count - base > 700) begin
+        fail($sformatf("%s: no node beat offered after %0d input beats", what, s_accept_count - base));
+        return;
+      end
+    end
+
+    // Resets, the core one 16 cycles and the ctrl one 8 ctrl cycles
+    either_allowed = overlap >= EITHER_OVERLAP;
+    either_joint = 1'b0;
+    @(core_drive);
+    if (ctrl_first) begin
+      assert_ctrl_reset();
+      wait_cycles(lead);
+      assert_core_reset();
+      fall_cycle = core_cycle;
+      loaded = s_accept_count - base;
+      wait_cycles(overlap);
+      release_ctrl_reset();
+      wait_cycles(lead);
+      release_core_reset();
+    end else begin
+      assert_core_reset();
+      fall_cycle = core_cycle;
+      loaded = s_accept_count - base;
+      wait_cycles(lead);
+      assert_ctrl_reset();
+      wait_cycles(overlap);
+      release_core_reset();
+      wait_cycles(lead);
+      release_ctrl_reset();
+    end
+    while (either_watch) @(core_drive);
+    either_allowed = 1'b0;
+    if (either_joint) begin
+      $display("note: %s: acted as together, both resets again", what);
+      reset_both(0, 0, 0);
+      return;
+    end
+    if (!held_pending) fail($sformatf("%s: no node beat held when the core reset cut the output", what));
+    set_enable(1'b1);
+
+    // Sink opens at core edge 80 after core_rst_n fell
+    if (core_cycle >= fall_cycle + 79) fail($sformatf("bench: %s: sink opened late", what));
+    while (core_cycle < fall_cycle + 79) @(core_drive);
+    sink_ready_percent = 100;
+    m_axis_tready = 1'b1;
+
+    // A ctrl reset after the core reset acts clears ERROR.aborted for good,
+    // while one before it leaves the bit to be set again
+    aborted_expected = ctrl_first ? ERROR_ABORTED : 3'b000;
+    if ((uncertain_error & ERROR_ABORTED) != 0 || (expected_error & ERROR_ABORTED) != aborted_expected) begin
+      fail($sformatf("bench: %s: ERROR.aborted expected %b, uncertain %b", what, expected_error[2],
+                     uncertain_error[2]));
+    end
+    check_error(what);
+    clear_error();
+
+    // Held beat, closing beat and the input dropped to its TLAST
+    wait_idle(3000, what);
+    if (s_accept_count - base != 1000) begin
+      fail($sformatf("%s: s_axis took %0d beats of the 1000-beat packet", what, s_accept_count - base));
+    end
+    if (held_beats_taken != held_base + 1 || closing_beats_taken != closing_base + 1 ||
+        m_accept_count != output_base + 2) begin
+      fail($sformatf("%s: m_axis gave %0d beats, %0d held and %0d closing, expected the held beat and one closing beat",
+                     what, m_accept_count - output_base, held_beats_taken - held_base,
+                     closing_beats_taken - closing_base));
+    end
+    if (aborted_batches != aborted_base + 1 || completed_batches != completed_base) begin
+      fail($sformatf("%s: %0d batches aborted and %0d completed, expected one aborted", what,
+                     aborted_batches - aborted_base, completed_batches - completed_base));
+    end
+    $display("%s: %0d input beats before core_rst_n fell, ERROR.aborted %b", what, loaded, aborted_expected[2]);
+
+    // The next packet
+    make_random_keys(50);
+    fill_boxes(5);
+    send_batch(100);
+    wait_idle(2000, $sformatf("50-beat batch after %s", what));
+    if (completed_batches != completed_base + 1) fail($sformatf("%s: the 50-beat packet formed no batch", what));
+    check_results(what);
+    check_error(what);
+  endtask
+
+  task automatic test_reset_overlap();
+    watchdog_cycle = 30000;
+    for (int round = 0; round < 16; round++) overlap_round(round >= 8, round % 8 + 1);
+  endtask
+
   // Model self-check on the worked example: keys 1, 2, 4, 5 give nodes 0 and 2 under root 1
 
   task automatic check_model();
@@ -1990,6 +2218,7 @@ module bvh_top_tb;
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
       "resets": test_resets();
+      "reset_overlap": test_reset_overlap();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -136,9 +136,11 @@ module bvh_reset
 
   // Age of a core reset. A done pulse already on its way west when the reset
   // arrives still lands within five cycles, so the abort decision waits for
-  // seven.
+  // seven. The both-resets line stops it straight from the spine, because
+  // through the pads it arrives after the decision when the ctrl reset
+  // fell first, and a joint reset must leave ERROR.aborted clear.
   always_ff @(posedge core_clk) begin
-    if (!both_q_n || rst_q_n)
+    if (!both_q_n || !spine_both_rst_n || rst_q_n)
       reset_age <= '0;
     else if (reset_age != 3'd7)
       reset_age <= reset_age + 1'b1;
