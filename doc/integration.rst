@@ -349,7 +349,9 @@ completes before the listed edge counts as done.
    * - Both
      - each for at least its own minimum, and both low together for more
        than 10 core_clk cycles (12.5 ns). Under 8 cycles together they act
-       as two resets alone, and 8 to 10 cycles can act either way.
+       as two resets alone. 8 to 10 cycles can act either way, and the
+       chip must avoid that band, because the stream neighbours cannot
+       know which outcome to follow.
      - as for each alone, and ``m_axis_tvalid`` low from edge 17 after the
        later pin falls
      - as for each alone

@@ -41,7 +41,8 @@ time for more than 10 ``core_clk`` cycles (12.5 ns). Two resets asserted for
 their minimum lengths with falling edges at most 5 ``core_clk`` cycles apart
 do so. When both pins are low together for less than 8 ``core_clk`` cycles
 (10 ns), for example when one reset catches the tail of the other, each acts
-as it does alone. An overlap of 8 to 10 cycles can give either outcome.
+as it does alone. An overlap of 8 to 10 cycles can give either outcome, so
+the chip must keep its resets out of that band.
 
 A reset acts only once it has passed its synchronizer, so the ports keep
 working for a few cycles after a reset pin falls. A transfer that completes
@@ -254,8 +255,8 @@ together (see "Clocks and resets").
 * During the reset ``s_axis_tready`` is low. A beat offered on ``m_axis`` stays
   offered, unchanged, until it is accepted, and no new beat is offered.
 * If the batch was running, ``ERROR.aborted`` is set at every ``ctrl_clk``
-  edge from ``core_clk`` edge 14 after ``core_rst_n`` falls to ``core_clk``
-  edge 6 after it rises, so a clear written in that time has no effect.
+  edge from ``core_clk`` edge 15 after ``core_rst_n`` falls to ``core_clk``
+  edge 7 after it rises, so a clear written in that time has no effect.
 * If the input packet was open, the input stage accepts and throws away
   beats up to and including the next ``TLAST``.
 * If the output packet is still open once any held beat has been accepted,

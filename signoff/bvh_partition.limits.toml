@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 24,000 cells of one partition
-cells = 48000
+# Planned cells of one partition
+cells = 24000
 
 # Core clock at 800 MHz in functional mode, 100 MHz in scan shift
 [[timing.clock]]

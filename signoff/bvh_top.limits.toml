@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# Planned cells of the top's own logic
+cells = 16000
 
 # Core clock 800 MHz, control clock 400 MHz, both 100 MHz in scan shift
 [[timing.clock]]
