@@ -536,8 +536,9 @@ all that is 1 + 7 + 8 = 16 cycles.
 A ctrl reset alone needs only its sampling cycle and the two synchronizer
 stages. We give it the same 20 ns as the core reset, because the
 both-resets line is formed in the core domain. Two resets asserted together
-for their minimum length then overlap there for nearly 16 core cycles, well
-past the nine that the line waits for. The line then reaches the m_axis
+for their minimum length, with falling edges at most 5 core cycles apart,
+then overlap for at least 11 core cycles, two more than the nine that the
+line waits for. The line then reaches the m_axis
 register four spine stages and one port register later, so a held beat is
 withdrawn from the 17th core edge after the later pin falls.
 

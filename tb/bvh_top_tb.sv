@@ -1194,9 +1194,8 @@ module bvh_top_tb;
     expect_write(CTRL_ADDRESS, {31'b0, value}, 4'hF, OKAY, "CTRL write");
   endtask
 
-  // CYCLES, ROOT and COUNT after the last batch, once the result has crossed to the register block
-  task automatic check_results(input string what);
-    wait_cycles(16);
+  // CYCLES, ROOT and COUNT after the last batch
+  task automatic expect_results(input string what);
     if (results_cleared) begin
       expect_read(CYCLES_ADDRESS, 32'd0, OKAY, {what, ", CYCLES"});
       expect_read(ROOT_ADDRESS, 32'd0, OKAY, {what, ", ROOT"});
@@ -1206,6 +1205,12 @@ module bvh_top_tb;
       expect_read(ROOT_ADDRESS, {16'b0, last_root}, OKAY, {what, ", ROOT"});
       expect_read(COUNT_ADDRESS, 32'(last_count), OKAY, {what, ", COUNT"});
     end
+  endtask
+
+  // Once the result has crossed to the register block
+  task automatic check_results(input string what);
+    wait_cycles(16);
+    expect_results(what);
   endtask
 
   task automatic check_error(input string what);
@@ -1270,7 +1275,6 @@ module bvh_top_tb;
     enable_changed_cycle = core_cycle;
     expected_error = '0;
     uncertain_error = '0;
-    results_cleared = 1'b1;
   endtask
 
   task automatic release_ctrl_reset();
@@ -1829,6 +1833,24 @@ module bvh_top_tb;
     watchdog_cycle = 10000;
     set_enable(1'b1);
 
+    // An idle ctrl reset keeps the last batch's results
+    make_random_keys(100);
+    fill_boxes(5);
+    send_batch(100);
+    wait_idle(2000, "batch before an idle ctrl reset");
+    check_results("batch before an idle ctrl reset");
+    if (results_cleared || last_count != 100) fail("bench: the 100-leaf batch left no result");
+    align_phase(test_random.below(2));
+    assert_ctrl_reset();
+    wait_cycles(16);
+    release_ctrl_reset();
+    expect_read(CTRL_ADDRESS, 32'd0, OKAY, "CTRL after an idle ctrl reset");
+    expect_read(ERROR_ADDRESS, 32'd0, OKAY, "ERROR after an idle ctrl reset");
+    expect_read(CYCLES_ADDRESS, 32'(last_batch_cycles), OKAY, "CYCLES after an idle ctrl reset");
+    expect_read(ROOT_ADDRESS, {16'b0, last_root}, OKAY, "ROOT after an idle ctrl reset");
+    expect_read(COUNT_ADDRESS, 32'd100, OKAY, "COUNT after an idle ctrl reset");
+    set_enable(1'b1);
+
     for (int round = 0; round < 2; round++) begin
       make_random_keys(1000);
       fill_boxes(2);
@@ -1865,9 +1887,7 @@ module bvh_top_tb;
       expect_read(ERROR_ADDRESS, 32'd0, OKAY, "ERROR after a ctrl reset");
       if (round == 0) begin
         check_status(32'd1, "STATUS during the batch after a ctrl reset");
-        expect_read(CYCLES_ADDRESS, 32'd0, OKAY, "CYCLES after a ctrl reset");
-        expect_read(ROOT_ADDRESS, 32'd0, OKAY, "ROOT after a ctrl reset");
-        expect_read(COUNT_ADDRESS, 32'd0, OKAY, "COUNT after a ctrl reset");
+        expect_results("during the batch after a ctrl reset");
       end
       wait_idle(4000, "batch across a ctrl reset");
       check_results("batch across a ctrl reset");
@@ -1907,6 +1927,7 @@ module bvh_top_tb;
     align_phase(1);
     release_ctrl_reset();
     expect_read(CTRL_ADDRESS, 32'd0, OKAY, "CTRL after a lost write");
+    check_results("after a lost write");
   endtask
 
   task automatic small_batch(input int low, input int high, input string what);
@@ -1917,13 +1938,120 @@ module bvh_top_tb;
     check_results(what);
   endtask
 
-  task automatic test_resets();
+  // Called in the cycle the later pin rises. ERROR is read at once, and a
+  // batch offered at once must wait for CTRL.enable.
+  task automatic restart_after_both(input string what);
     longint taken;
-    longint finished;
     logic [31:0] data;
     logic [1:0] response;
     bit lost;
-    watchdog_cycle = 12000;
+    taken = s_accept_count;
+    wait_idle(100, "source after both resets");
+    sink_ready_percent = 100;
+    if (batch_active || input_open || dropping) fail("bench: stream state left after both resets");
+
+    ar_ready_watch = 1'b1;
+    ar_ready_deadline = ctrl_cycle + 4;
+    fork
+      begin
+        register_read(ERROR_ADDRESS, data, response, lost, 1'b1);
+        if (lost || data != 32'd0 || response != OKAY) begin
+          fail($sformatf("%s: first read after both resets gave ERROR %h", what, data));
+        end
+      end
+      begin
+        make_random_keys(test_random.range(2, 100));
+        fill_boxes(5);
+        prepare_expected();
+        send_packet(100, 1'b1);
+      end
+      begin
+        wait_cycles(40);
+        if (s_accept_count != taken) fail($sformatf("%s: a batch started with CTRL.enable at 0", what));
+        set_enable(1'b1);
+      end
+    join
+    wait_idle(3000, {"batch after ", what});
+    check_results({"batch after ", what});
+    check_error(what);
+  endtask
+
+  // Both resets at their minimum lengths, one pin falling lead cycles before
+  // the other, while a long packet loads and a node beat is held. The ctrl
+  // pin falls in the given phase of align_phase.
+  task automatic staggered_reset(input bit ctrl_first, input int lead, input int phase);
+    string what;
+    longint base;
+    longint loaded;
+    int overlap;
+    what = $sformatf("both resets, %0s pin first by %0d, ctrl fall in phase %0d", ctrl_first ? "ctrl" : "core", lead,
+                     phase);
+    overlap = 16 - lead;
+    set_enable(1'b1);
+    sink_ready_percent = 0;
+    make_random_keys(test_random.range(700, 1000));
+    fill_boxes(2);
+    prepare_expected();
+    base = s_accept_count;
+    fork
+      send_packet(100);
+    join_none
+
+    // Several hundred beats in
+    wait_accepted(base + test_random.range(300, 450), 1000, what);
+    while (!m_axis_tvalid) begin
+      @(core_drive);
+      if (s_accept_count - base >= packet_length - 1) begin
+        fail($sformatf("%s: no node beat offered after %0d input beats", what, s_accept_count - base));
+        return;
+      end
+    end
+
+    // An overlap of exactly 10 is in the band, and the held beat shows the outcome
+    either_allowed = overlap <= JOINT_OVERLAP;
+    either_joint = 1'b0;
+    align_phase(ctrl_first ? phase : phase ^ (lead % 2));
+    loaded = s_accept_count - base;
+    if (ctrl_first) begin
+      assert_ctrl_reset();
+      reset_neighbours();
+      wait_cycles(lead);
+      assert_core_reset();
+      wait_cycles(overlap);
+      release_ctrl_reset();
+      wait_cycles(lead);
+      release_core_reset();
+    end else begin
+      assert_core_reset();
+      reset_neighbours();
+      wait_cycles(lead);
+      assert_ctrl_reset();
+      wait_cycles(overlap);
+      release_core_reset();
+      wait_cycles(lead);
+      release_ctrl_reset();
+    end
+
+    // The neighbours went down with the pins, so after the band acted as
+    // together the bench still knows both streams
+    while (either_watch) @(core_drive);
+    either_allowed = 1'b0;
+    if (overlap <= JOINT_OVERLAP) begin
+      if (either_joint) begin
+        streams_unknown = 1'b0;
+      end else begin
+        $display("note: %s: acted as two resets alone, both resets again", what);
+        reset_both(0, 0, 0);
+      end
+    end
+    $display("%s: %0d input beats taken before the first pin fell", what, loaded);
+    restart_after_both(what);
+  endtask
+
+  task automatic test_resets();
+    longint taken;
+    longint finished;
+    watchdog_cycle = 30000;
 
     // Both resets at their minimum lengths, released in every pair of phases
     for (int round = 0; round < 8; round++) begin
@@ -1938,41 +2066,22 @@ module bvh_top_tb;
       make_random_keys(test_random.range(30, 250));
       fill_boxes(5);
       prepare_expected();
-      taken = s_accept_count;
       sink_ready_percent = test_random.range(30, 100);
       fork
         send_packet(90);
       join_none
       wait_cycles(test_random.range(1, 200));
       reset_both(core_phase, ctrl_phase, skew);
-      taken = s_accept_count;
-      wait_idle(100, "source after both resets");
-      sink_ready_percent = 100;
-      if (batch_active || input_open || dropping) fail("bench: stream state left after both resets");
+      restart_after_both($sformatf("both resets, releases in phases %0d and %0d, skew %0d", core_phase, ctrl_phase,
+                                   skew));
+    end
 
-      // An access in the first cycle after the release
-      ar_ready_watch = 1'b1;
-      ar_ready_deadline = ctrl_cycle + 4;
-      fork
-        begin
-          register_read(ERROR_ADDRESS, data, response, lost, 1'b1);
-          if (lost || data != 32'd0 || response != OKAY) fail($sformatf("first read after both resets gave %h", data));
-        end
-        begin
-          make_random_keys(test_random.range(2, 100));
-          fill_boxes(5);
-          prepare_expected();
-          send_packet(100, 1'b1);
-        end
-        begin
-          wait_cycles(40);
-          if (s_accept_count != taken) fail("a batch started after both resets with CTRL.enable at 0");
-          set_enable(1'b1);
-        end
-      join
-      wait_idle(3000, "batch after both resets");
-      check_results("batch after both resets");
-      check_error("both resets");
+    // Both resets with the falls apart, ctrl first by 0 to 5 cycles and core
+    // first by 1 to 6, the ctrl fall in each phase
+    for (int round = 0; round < 24; round++) begin
+      bit ctrl_first;
+      ctrl_first = round < 12;
+      staggered_reset(ctrl_first, ctrl_first ? round % 6 : round % 6 + 1, (round / 6) % 2);
     end
 
     // A core reset in each cycle after the last output beat: the batch is
