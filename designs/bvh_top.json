@@ -76,8 +76,7 @@
       "+test=core_reset +seed=8",
       "+test=ctrl_reset +seed=9",
       "+test=resets +seed=10",
-      "+test=resets +seed=11",
-      "+test=reset_overlap +seed=12"
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

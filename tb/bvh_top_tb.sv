@@ -2269,7 +2269,7 @@ module bvh_top_tb;
   endtask
 
   task automatic test_reset_overlap();
-    watchdog_cycle = 30000;
+    watchdog_cycle = core_cycle + 30000;
     for (int round = 0; round < 16; round++) overlap_round(round >= 8, round % 8 + 1);
   endtask
 
@@ -2326,7 +2326,10 @@ module bvh_top_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_reset_overlap();
+      end
       "reset_overlap": test_reset_overlap();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
