@@ -29,7 +29,8 @@ line.
 Bench runs
 ----------
 
-The new bench test ``reset_overlap`` runs 16 rounds, each order of the two
+The bench test ``reset_overlap``, which the ``resets`` runs (seeds 10 and
+11) also run after their own rounds, has 16 rounds, each order of the two
 resets with an overlap of 1 to 8 core cycles, a 1,000-beat packet at one beat
 a cycle, a node beat held on m_axis and the sink opening 80 cycles after the
 core reset falls. It checks the held beat, one closing beat with TLAST, the
@@ -44,7 +45,7 @@ On the reset block of commit 507b19d it fails in its first round::
    :header-rows: 1
 
    * - Reset block
-     - Bench runs passed
+     - Bench runs passed, with reset_overlap as a run of its own
      - Joint reset, ctrl first by 0 to 5 cycles, ERROR after
    * - commit 507b19d
      - 10 of 13 (reset_overlap and resets seeds 10 and 11 fail)
