@@ -87,3 +87,7 @@ bvh_partition sign-off with --record (53% outline; SIGNOFF OPEN; 27 passed; cloc
 bvh_top global route (53% partition views; 744.660 x 298.08 um),-0.0471,-0.0471,0.0200,0,,9907,top-route-7
 bvh_top global route (release 1.1; repaired partition views),0.0223,0,0.0200,0,,9872,top-route-8
 bvh_top final (release 1.1; 0 violations after 7 passes),0.0371,0,-0.0037,0,0,,top-route-8
+bvh_partition final (53% outline rebuilt from a clean build; same DR passes and ECO as partition-route-8 and partition-eco-15),0.0319,0,0.0009,0,0,19271,partition-route-9
+bvh_partition sign-off with --record (limits with cells 24000; SIGNOFF OPEN; 27 passed; clocks open),0.0319,0,0.0001,,0,19271,partition-signoff-8
+bvh_top clock tree (53% partition; output beat muxes; overlap reset line; latency 272.8 ps read from the view),0.0062,0,0.0179,,,9802,top-route-9
+bvh_top global route (trunk rule kept for detailed routing),0.0106,0,0.0200,0,,9937,top-route-9

@@ -87,7 +87,7 @@ and below.
 | Channels between partitions | at most 12 um | 11.952 um | top floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
 | Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.66%, VSS 0.96% | release 1.0 |
-| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | partition 27,332 synthesized (passes); top 37,424 synthesized, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`; placed in release 1.1: partition 31,840, top 51,575 of its own, block 8 x 31,840 + 51,575 = 306,295: **about 47% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` in release 1.1 |
+| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Placed, without fill and taps: partition 31,497 (routed, partition-route-9), top 52,789 of its own (top-route-9 at global route), block 8 x 31,497 + 52,789 = 304,765: **about 47% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-route-9 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
 The memory views of the kit are typical-only, so every figure on a path into
