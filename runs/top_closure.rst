@@ -210,3 +210,56 @@ lock,design,bench,coverage,mutants`` on the changed RTL passed all five (27
 of 30 mutants killed, the same three survivors as before, batch figures
 2,419 and 2,770 cycles). The top has not been placed with it yet, so its
 effect on the port path is not measured.
+
+The top with the beat muxes, the overlap reset line and the trunk rule (top-route-9)
+------------------------------------------------------------------------------------
+
+This run rebuilt both levels from a clean build folder at this commit's
+flow. The partition came out as partition-route-8 and partition-eco-15 did,
+pass for pass (run name partition-route-9), and partition-signoff-8 gave
+SIGNOFF OPEN with 27 checks passed and only the clock slew at TT open. The
+top was then built on its views with three changes: the output stage's
+beat register on hold muxes, the both-resets line taken from the ninth
+cycle of overlap, and two flow changes. The tree builder now reads the
+latency inside a partition from the view it links instead of a typed
+266 ps::
+
+    partition clock latency: 272.8 ps (238.6 to 307.0 ps, bvh_partition_ss.lib)
+    register skew: top mean 758.8 ps, partition mean 757.9 ps, skew across both 71.4 ps
+
+and the detailed route keeps the trunk's rule of twice the width and
+spacing (``keep_clock_rules``), which it used to take off.
+
+======================  =======================  ========================
+stage                   top-route-7 (gate)       top-route-9 (muxes)
+======================  =======================  ========================
+placement setup (ps)    +6.2                     +2.0
+tree setup (ps)         -68.1                    +6.2
+tree hold (ps)          n/a                      +17.9
+global route setup      -47.1                    +10.6
+global route hold       +20.0                    +20.0
+overflow                0                        0
+======================  =======================  ========================
+
+With the muxes the m_axis_tready path no longer fails. The tree report
+(``reports/4_cts.register_skew.rpt``, estimated parasitics at SS) puts the
+top's 17,041 register clock pins at 729.3 to 791.2 ps and the partitions'
+registers at 722.4 to 793.8 ps, so the latest register still arrives near
+794 ps against the 595 ps target.
+
+The detailed route with the trunk rule kept did not converge in the time
+the run had. Its passes gave 28,143, 5,292, 3,473, 103, 90, 72 and 66
+violations, against 25,452, 4,660, 2,888, 129, 1, 1 and 0 for top-route-8
+without the rule. The last ones are all ``Rect Only`` shapes on M4 and M5,
+the layers where the rule doubles the width, and each of the late passes
+took about 13 minutes for a few violations fewer::
+
+    [INFO DRT-0199]   Number of violations = 72.
+    Viol/Layer          M4     M5
+    Rect Only           27     45
+
+The run was still in its detailed route when the session's time ran out,
+so the top of this commit has no routed database, no sign-off run and no
+flat timing. The next attempt should give the rule its double width on M6
+and M7 only, where the trunk study placed the trunk, and leave M4 and M5 at
+their defaults, or drop the rule again if the trunk then leaves M6 and M7.

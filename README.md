@@ -23,50 +23,26 @@ runs/bvh_top_routed.png and runs/bvh_partition_routed.png.
 
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench with 100% line and branch coverage. It was frozen at commit
-fc939c2 and changed since at commit 39d42eb, when the merge buffer's write
-pointer was made to wrap at any depth and the node credits went from four
-to three (runs/node_credits.rst), in its simulation-only checks, which
-now arm after eight cycles of reset, and at commit 400665b, when the output
-stage's beat register changed from a clock gate to hold muxes
-(runs/top_closure.rst). No routed database has that last change yet. Both levels are routed at three node
-credits with no violation: the partition as partition-route-7, and the top
-as top-route-6, built again on the partition's routed views.
+fc939c2 and changed since at commit 39d42eb (node credits from four to
+three, runs/node_credits.rst), at commit 400665b (the output stage's beat
+register on hold muxes instead of a clock gate, runs/top_closure.rst) and
+at commit 9c45c5e (the both-resets line only from the ninth cycle in which
+both resets are low, runs/reset_overlap.rst).
 
-**Release 1.0 is commit 52f960d.** `make -j3 signoff` on a clean clone of
-it rebuilt both levels byte for byte as partition-route-7 and top-route-6
-in 4 h 28 min (runs/release.rst). `signoff run` gave SIGNOFF OPEN on both
-levels. The partition passes 24 checks and leaves hold at FF (-1.2 ps on two
-scan links), slew on 18 loader pins (331.6 ps against 320), the clock slew
-at TT and the outline goal open. The top passes 27, meets setup (+17.5 ps)
-and hold (+1.4 ps) in every mode and corner, and leaves slew on 40 u_merge_2
-inputs (350.4 ps), the levels and the outline goal open. The scan shift,
-four-state and cell checks pass, and flat timing fails. `signoff run
---release` failed on the partition, as it does while anything is open. On
-the top it had failed electrical and not yet finished when this was
-written.
+The partition is routed at the 53% outline of the specification (162.216 x
+118.8 um) as partition-route-9, and partition-signoff-8 gives SIGNOFF OPEN
+with 27 checks passed and only the clock slew at TT open. The top of this
+commit (top-route-9, 744.660 x 298.08 um on that partition) closes timing
+through global route (setup +10.6 ps, hold +20.0 ps, no overflow), but its
+detailed route with the trunk's wide-wire rule kept did not converge in the
+session (66 violations after 8 passes), so it has no routed database and no
+sign-off run yet.
 
-Release 1.1 is commit 1f5fbd8, release 1.0 with the partition's repair ECO
-in the chain (runs/release.rst). One hold buffer on the scan_in[2] link and
-two Vt swaps applied after the detailed route close the partition's hold
-and slew. `make -j3 signoff` on a clean clone of it rebuilt the partition
-stage by stage as partition-route-7 and partition-eco-14, and `signoff run`
-gave SIGNOFF OPEN with 27 checks passed, leaving the clock slew at TT and
-the die goal open. The top of release 1.1, rebuilt on those views
-(top-route-8), routed with no violation, and the scan shift, four-state and
-cell checks pass. Flat timing fails (setup -2.2 ps, hold -3.4 ps at FF,
-insertion 932.0 ps). The top's `signoff run` had passed every check it had
-reached (among them bench, gatesim, mutants, equivalence and LVS) but had
-not finished when this was written, so its verdict is not recorded, and
-`signoff run --release` was run on the partition only (SIGNOFF FAIL on
-clocks and goals).
-
-After release 1.1 the partition moved to the 53% outline of the
-specification (162.216 x 118.8 um). Without the clock groups of the earlier
-53% runs it routed clean (partition-route-8), and partition-signoff-7 gave
-SIGNOFF OPEN with 27 checks passed and only the clock slew at TT open:
-setup +31.9 ps, hold +0.06 ps and 19,271 um2 against the goal of 19,500. The
-top has not yet been built on it. The open items are in `signoff/pending`
-and below.
+The last complete top is that of release 1.1 (commit 1f5fbd8,
+runs/release.rst), built at the partition's freeze outline with the output
+stage's clock gate and the old reset line. Releases 1.0 (commit 52f960d)
+and 1.1 both rebuilt from clean clones, and neither is signed off. The
+figures below name the run that gave them.
 
 ## Targets and measured figures
 
@@ -166,36 +142,30 @@ FF (-3.4 ps) and on clock insertion and skew (figures above).
 See `signoff/pending` and the run records in runs/. In short:
 
 * neither level passes sign-off. The partition passes every check but the
-  clock slew at TT (partition-signoff-7). The top misses slew on 40
-  u_merge_2 inputs (350.4 ps, release 1.0). Its ECO resizes their driver
-  (300.9 ps in the timer), but the detailed route of that ECO has not
-  finished (top-eco-9 ran out of memory beside the release run), so it is
-  outside the chain (runs/eco.rst),
-* the top has not been signed off on the repaired partition's views, and
-  not yet built on the 53% partition. `signoff run --only slack,electrical`
-  on top-route-6 with the repaired views (top-signoff-6) read the release
-  1.0 figures,
-* the partition's clock slew at TT (104.9 ps against 60 in the 53% outline,
-  97.0 ps in the freeze outline, on the flops of the directly driven
-  delta-register gates). Four ways of giving those flops short clock nets
-  failed to route in the loader patch, and larger gates (ICGx5 and ICGx8DC
-  on 137 gates, 62.7 ps in the timer) stalled in the ECO's detailed route
-  at 3,390 violations (runs/partition_route.rst, runs/eco.rst),
-* the top's outline: release 1.1 keeps the freeze outline, 241,019 um2
-  against 224,000. The 53% partition gives 221,968 um2 once the top is
-  built on it,
-* clock insertion of up to 919 ps against 595 ps and skew of 149 ps against
-  100 ps across the hierarchy (runs/top_clock.rst). The trunk routes on
-  minimum-width M4 because detailed routing takes the clock rules off, and
-  the trunk study (runs/top_trunk.rst) puts the far path at 196 to 238 ps on
-  wide M6 and M7 wires against 438 ps now,
-* flat timing: setup -22.5 ps on m_axis_tready into u_output's beat gate,
-  which is clocked about 210 ps ahead of the registers, and hold -0.9 ps at
-  FF (release 1.0). The gate has since been replaced by hold muxes, which
-  no routed run has measured yet,
-* the hand-off views of release 1.0 build from the clean clone and their
-  SDC reads back within 0.001 ps of its sign-off runs (runs/release.rst),
-  but the release is not signed off,
-* a top sign-off run takes about 76 minutes at 12 cores, a top detailed
-  route about an hour at 7 threads, and the full top scan shift simulation
-  about 18 minutes.
+  clock slew at TT (104.9 ps against 60 on 480 flop clock pins,
+  partition-signoff-8). Four ways of giving the delta-register flops short
+  clock nets failed to route in the loader patch, and larger gates stalled
+  in the ECO's detailed route (runs/partition_route.rst, runs/eco.rst),
+* the top of this commit (top-route-9) has no routed database. Its detailed
+  route with the trunk rule kept stood at 66 `Rect Only` violations on M4
+  and M5 after 8 passes (runs/top_closure.rst). It has no sign-off run and
+  no flat timing, so its outline (221,968 um2 against the 224,000 goal),
+  slew and clock figures are not measured after routing,
+* the top's size: 37,424 synthesized cells against the size check's
+  24,000, and the block as placed about 47% over the plan (Cells row
+  above),
+* the top's slew on 40 u_merge_2 inputs (350.4 ps, release 1.0). Its ECO,
+  `make top-eco`, resizes their driver (300.9 ps in the timer), but its
+  detailed route has not finished (top-eco-9, run at commit 3352c7d on
+  top-route-6). It stays outside the chain until a routed top of this
+  commit shows whether it is still needed (runs/eco.rst). The same holds
+  for `make partition-eco-gates`, last run on partition-route-7,
+* clock insertion and skew across the hierarchy: 932.0 ps and 141.9 ps
+  against 595 ps and 100 ps in release 1.1. The tree of top-route-9 puts
+  the latest register near 794 ps at SS with 71.4 ps of skew (estimate),
+* flat timing of release 1.1 failed on setup (-2.2 ps into the beat gate,
+  which is gone from this RTL) and on hold at FF (-3.4 ps inside a
+  partition),
+* a top sign-off run takes about 76 minutes at 12 cores and the full top
+  scan shift simulation about 25 minutes. The top's detailed route took
+  2 h 47 min in release 1.1 beside other runs.
