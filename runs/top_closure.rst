@@ -258,8 +258,10 @@ took about 13 minutes for a few violations fewer::
     Viol/Layer          M4     M5
     Rect Only           27     45
 
-The run was still in its detailed route when the session's time ran out,
-so the top of this commit has no routed database, no sign-off run and no
-flat timing. The next attempt should give the rule its double width on M6
-and M7 only, where the trunk study placed the trunk, and leave M4 and M5 at
-their defaults, or drop the rule again if the trunk then leaves M6 and M7.
+The passes after the seventh went no lower (66 after pass 8), and the run
+was stopped in its ninth pass, so the top of this commit has no routed
+database, no sign-off run and no flat timing. The committed flow keeps no
+clock rule through detailed routing again (``keep_clock_rules`` empty), as
+top-route-8 routed clean that way. The next attempt should give the rule
+its double width on M6 and M7 only, where the trunk study placed the trunk,
+and leave M4 and M5 at their defaults.

@@ -51,10 +51,11 @@ set route_slew_margin 25
 # registers. A second round works on that.
 set route_repair_rounds 2
 
-# The trunk and spine tree keep twice the width and spacing through
-# detailed routing. Without the rule the trunk routed on minimum-width M4 at
-# 61.7 ps per 100 um, about 450 ps to the partition pins against 320.
-set keep_clock_rules {clock_trunk}
+# Clock rules kept through detailed routing. None for now: with the trunk's
+# rule of twice the width on M4 to M7 kept, the route stalled at 66 Rect
+# Only violations on M4 and M5 (top-route-9), so the trunk routes at minimum
+# width again (about 450 ps to the partition pins against 320).
+set keep_clock_rules {}
 
 # Routing
 set min_routing_layer M2

@@ -12,9 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Non-default rules
 # The tree builder gave its upper clock nets double spacing. With those and
 # the fill in place, the partition's first detailed route took 15 minutes for
-# each tenth of its first pass; without them it took under two. The rules
-# named in keep_clock_rules stay, which keeps the top's trunk at twice the
-# width and spacing, its delay budget's assumption.
+# each tenth of its first pass; without them it took under two. Rules named
+# in keep_clock_rules stay.
 remove_fillers
 if {![info exists keep_clock_rules]} {
     set keep_clock_rules {}

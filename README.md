@@ -34,9 +34,9 @@ The partition is routed at the 53% outline of the specification (162.216 x
 with 27 checks passed and only the clock slew at TT open. The top of this
 commit (top-route-9, 744.660 x 298.08 um on that partition) closes timing
 through global route (setup +10.6 ps, hold +20.0 ps, no overflow), but its
-detailed route with the trunk's wide-wire rule kept did not converge in the
-session (66 violations after 8 passes), so it has no routed database and no
-sign-off run yet.
+detailed route with the trunk's wide-wire rule kept stalled at 66
+violations after 8 passes and was stopped, so it has no routed database and
+no sign-off run yet.
 
 The last complete top is that of release 1.1 (commit 1f5fbd8,
 runs/release.rst), built at the partition's freeze outline with the output
@@ -148,9 +148,11 @@ See `signoff/pending` and the run records in runs/. In short:
   in the ECO's detailed route (runs/partition_route.rst, runs/eco.rst),
 * the top of this commit (top-route-9) has no routed database. Its detailed
   route with the trunk rule kept stood at 66 `Rect Only` violations on M4
-  and M5 after 8 passes (runs/top_closure.rst). It has no sign-off run and
-  no flat timing, so its outline (221,968 um2 against the 224,000 goal),
-  slew and clock figures are not measured after routing,
+  and M5 after 8 passes and was stopped (runs/top_closure.rst). The flow now
+  takes every clock rule off before detailed routing again, as in
+  top-route-8, which routed clean. The top has no sign-off run and no flat
+  timing on this RTL, so its outline (221,968 um2 against the 224,000
+  goal), slew and clock figures are not measured after routing,
 * the top's size: 37,424 synthesized cells against the size check's
   24,000, and the block as placed about 47% over the plan (Cells row
   above),
