@@ -487,9 +487,11 @@ constraints hold them constant by case analysis in each mode. The chip must
 change them only with both clocks stopped.
 
 A chain stays within one clock domain. The lengths and polarities below
-come from the scan shift simulation of partition-route-4 and top-route-3,
-which passed on all 43 chains (93,021 flops). On an inverted chain
-``scan_out`` gives the complement of the bit shifted in.
+come from the scan shift simulation of partition-route-9 and the top of
+top-route-9 at global route (``make scan-shift-top``), which passed on all
+43 chains (91,157 flops). The detailed route adds no flop and no inverter
+to a chain. On an inverted chain ``scan_out`` gives the complement of the
+bit shifted in.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -499,21 +501,26 @@ which passed on all 43 chains (93,021 flops). On an inverted chain
      - Clock
      - Flops each
      - scan_out
-   * - 0 to 31, chains 4k to 4k+3 in partition k
+   * - 4k (0, 4, ..., 28), the first of partition k
+     - partition
+     - core_clk
+     - 2,314
+     - true
+   * - 4k+1 to 4k+3
      - partition
      - core_clk
      - 2,315
      - inverted
-   * - 32, 35 and 38
+   * - 32 to 40
      - top
      - core_clk
-     - 1,889
-     - inverted
-   * - 33, 34, 36, 37, 39, 40 and 41
-     - top
-     - core_clk
-     - 1,890
+     - 1,704
      - true
+   * - 41
+     - top
+     - core_clk
+     - 1,705
+     - inverted
    * - 42
      - top
      - ctrl_clk

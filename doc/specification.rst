@@ -628,10 +628,10 @@ Scan
 
 Scan is full, so every flop is a scan flop. Chains stay within one clock
 domain, and no chain ends on the first stage of a synchronizer. A partition
-has four chains of 2,315 flops each. The top brings out 43 chains:
+has four chains of 2,314 or 2,315 flops. The top brings out 43 chains:
 chains 4k to 4k+3 run through partition k, chains 32 to 41 hold the top's
-``core_clk`` flops (about 1,890 each) and chain 42 its 44 ``ctrl_clk``
-flops. The top's chains are stitched after placement in bands across the
+17,041 ``core_clk`` flops (1,704 or 1,705 each) and chain 42 its 44
+``ctrl_clk`` flops. The top's chains are stitched after placement in bands across the
 spine, east along one half of a band and back west along the other, so that
 both ends of every chain lie at the west edge. Once the clock tree is built
 each chain is reordered leaf by leaf, so that neighbours in a chain share a
@@ -1019,7 +1019,7 @@ freeze counts them.
        are always 0. Most of the logic is the one-hot head select of each
        buffer and the three-way output select, one or two cells a bit.
    * - Ring stops, 8
-     - 17,487
+     - 17,469
      - 6,096
      - 762 flops each: the 252-bit slot register (packet, valid, eject),
        the two-entry injection buffer of 250-bit packets and the credit
@@ -1031,13 +1031,13 @@ freeze counts them.
      - The 217-bit leaf bus register of each column and its stages of the
        reset lines, padded more in the nearer columns (222 to 228 flops)
    * - Input stage
-     - 2,214
+     - 2,220
      - 967
      - The beat's key and box are held three times on the way to the deal
        bus (s_axis register, held beat, delta stage), and the delta unit
        adds the 43-bit xor and leading-zero count
    * - Output stage
-     - 1,881
+     - 2,386
      - 794
      - Two-entry skid buffer and m_axis register of 241 bits each, the beat
        count and the closing beat
@@ -1047,34 +1047,29 @@ freeze counts them.
      - AXI4-Lite slave on ctrl_clk. CYCLES, ROOT and COUNT are kept in the
        reset unit.
    * - Reset
-     - 460
-     - 126
+     - 480
+     - 134
      - Synchronizers, the equal-depth reset distribution, the batch-running
        flag and the batch record (cycles 32, root 16, count 12 bits)
    * - Top level
-     - 13
+     - 21
      - 0
      - Buffers and tie cells between the units
    * - Total
-     - 39,186
-     - 17,077
+     - 39,707
+     - 17,085
      -
 
-The counts come from the synthesis report of the top (hierarchical, one
-module per unit instance), which was run at NODE_CREDITS = 4 and gives
-42,957 cells and 18,941 flops. Only the merge stops depend on NODE_CREDITS.
-Their flops follow from the record widths: one credit fewer removes one
-232-bit entry from each of the two partition buffers and one bit from each
-buffer's read select, 466 flops a stop, so 10,016 become 8,152. Their cells
-come from a synthesis of each merge stop alone with the flow's mapping
-settings at 3 and at 4 credits. At 4 these runs give 3,934, 5,030, 4,862 and
-4,800 cells for columns 0 to 3 against 3,934, 5,030, 4,835 and 5,031 in the
-top's report, and at 3 they give 2,943, 4,036, 4,039 and 4,041.
+The counts come from the synthesis report of the top at this RTL
+(hierarchical, one module per unit instance). The top level's 21 cells
+include the eight partitions. The output stage holds its m_axis beat
+register through muxes (see above), and the reset unit's 134 flops include
+the eight-cycle history of the both-resets line.
 
 The top was planned at 16,000 cells, and the estimate from the record widths
 was 18,800 flops with about 26,000 cells. The flops come out close to that
 estimate, but the buffers' select logic and the fan-out buffers take more
-than one cell for every flop, so the top is about 2.4 times its plan. More
+than one cell for every flop, so the top is about 2.5 times its plan. More
 than four fifths of it are the merge and ring stops.
 
 Flops are RVT. Logic and the clock tree may use LVT. RVT must be at least
