@@ -18,8 +18,9 @@ the outer edges and the power-only channels (yellow) between the columns.
 In the spine are the ring stops (red), the merge stops (magenta) and the
 deal stages (green) of each column, the register block, input stage and
 resets in the west column (cyan) and the output stage (orange) at the east
-end. The routed levels of top-route-6 and partition-route-7 are in
-runs/bvh_top_routed.png and runs/bvh_partition_routed.png.
+end. The routed top of top-route-6 is in runs/bvh_top_routed.png, and the
+routed partition at the 53% outline (partition-route-8, which
+partition-route-9 repeats pass for pass) in runs/bvh_partition_routed.png.
 
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench with 100% line and branch coverage. It was frozen at commit
@@ -54,11 +55,11 @@ figures below name the run that gave them.
 | Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 318.2 ps in release 1.1, 310.5 ps in the 53% outline; top 350.4 ps on 40 u_merge_2 inputs | partition: release 1.1, partition-signoff-7; top: release 1.0 |
 | No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` in release 1.1 |
 | RVT share of standard cells, each level | at least 30% | partition 90.5% (28,841 of 31,840 cells), top 96.7% (49,884 of 51,575 cells), routed | `make check-cells` in release 1.1 |
-| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 932.0 ps, ctrl_clk up to 790.1 ps (SS, flat) | `make flat-timing` in release 1.1 |
-| Clock skew across the hierarchy | at most 100 ps | core_clk 141.9 ps, ctrl_clk 5.2 ps (SS, flat) | `make flat-timing` in release 1.1 |
+| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 932.0 ps, ctrl_clk up to 790.1 ps (SS, flat): **missed**; the tree of top-route-9 estimates the latest register at 793.8 ps | `make flat-timing` in release 1.1; top-route-9 tree report |
+| Clock skew across the hierarchy | at most 100 ps | core_clk 141.9 ps, ctrl_clk 5.2 ps (SS, flat): **missed**; the tree of top-route-9 estimates 71.4 ps between the earliest and latest register of both levels | `make flat-timing` in release 1.1; top-route-9 tree report |
 | Clock slew at TT (specification's limits) | at most 60 ps | partition 97.0 ps on 448 of 9,259 flops in release 1.1, 104.9 ps on 480 in the 53% outline | release 1.1, partition-signoff-7 |
 | Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels; the scan ports are untimed for setup in func, and the plain hand-off SDC read back in OpenSTA matches the sign-off slacks within 0.001 ps on both levels | partition-signoff-4, top-signoff-5, `make views-check` |
-| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 19,271 um2 in the 53% outline, routed clean; the top in release 1.1 is still at the freeze outline, 780.300 x 308.88 um (2.53 to 1), 241,019 um2, and has not been built on the 53% partition (744.660 x 298.08 um, 221,968 um2) | partition-signoff-7, release 1.1, specification "Outline at 53%" |
+| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 19,271 um2 in the 53% outline, routed clean; the top of release 1.1 is at the freeze outline, 780.300 x 308.88 um (2.53 to 1), 241,019 um2: **missed**; top-route-9 is floorplanned on the 53% partition at 744.660 x 298.08 um (2.50 to 1), 221,968 um2, but not routed | partition-signoff-8, release 1.1, top-route-9 floorplan |
 | Partition utilization | 53% at start | 52.8% at floorplan in the 53% outline, held to 52 to 54% by `scripts/check_floorplan.tcl`; 47.8% in the freeze outline of release 1.1 | partition-route-8 |
 | Channels between partitions | at most 12 um | 11.952 um | top floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
@@ -88,10 +89,10 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit 6b7acf7, with the
-output stage's RTL change) passed all twelve steps in 24 minutes beside a
-top sign-off run, most of it the two levels' function runs, which run
-beside the flow (16.5 minutes alone at commit 0779f92). The top's mutants pass at 27 of 30.
+A rehearsal on a clean clone with an empty HOME (commit 4d88e62) passed all
+twelve steps in 17 minutes beside the partition's ECO and the top's
+placement, most of it the two levels' function runs. The top's mutants pass
+at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
 `make partition-final`, `make partition-views`, `make top-final`,
@@ -132,10 +133,13 @@ databases exactly, in about 4.5 hours on 15 cores and 47 GB (runs/release.rst).
 Four targets that `signoff` does not measure have checks of their own
 (doc/checks.rst): `make scan-shift-partition scan-shift-top four-state
 check-cells flat-timing`, and `make checks-bad` runs each on a spoiled input,
-where it must fail. In release 1.1 the scan shift passed on all 43 chains
-of the top and the partition's 4, the four-state run passed 3,668 checks,
-check-cells passed, and flat timing failed on setup (-2.2 ps), on hold at
-FF (-3.4 ps) and on clock insertion and skew (figures above).
+where it must fail. On this commit's RTL the four-state run passed 3,668
+checks, the scan shift passed on the partition's 4 chains
+(partition-route-9) and on all 43 chains of the top of top-route-9 at global
+route, and check-cells passed on partition-route-9 (91.1% RVT) and on that
+top (96.8% RVT, no SLVT cell). Flat timing needs the routed top and was not
+run on this RTL. In release 1.1 it failed on setup (-2.2 ps), on hold at FF
+(-3.4 ps) and on clock insertion and skew.
 
 ## Open items
 
