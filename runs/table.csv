@@ -91,3 +91,4 @@ bvh_partition final (53% outline rebuilt from a clean build; same DR passes and 
 bvh_partition sign-off with --record (limits with cells 24000; SIGNOFF OPEN; 27 passed; clocks open),0.0319,0,0.0001,,0,19271,partition-signoff-8
 bvh_top clock tree (53% partition; output beat muxes; overlap reset line; latency 272.8 ps read from the view),0.0062,0,0.0179,,,9802,top-route-9
 bvh_top global route (trunk rule kept for detailed routing),0.0106,0,0.0200,0,,9937,top-route-9
+bvh_top detailed route (trunk rule kept on M4 to M7; 66 Rect Only violations on M4 and M5 after 8 passes; stopped in pass 9),,,,0,66,,top-route-9
