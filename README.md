@@ -89,9 +89,8 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit 4d88e62) passed all
-twelve steps in 17 minutes beside the partition's ECO and the top's
-placement, most of it the two levels' function runs. The top's mutants pass
+A rehearsal on a clean clone with an empty HOME (commit 4afab09) passed all
+twelve steps in 21 minutes, most of it the two levels' function runs. The top's mutants pass
 at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
