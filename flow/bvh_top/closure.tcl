@@ -84,5 +84,5 @@ set eco_vt_swap 1
 set eco_repair_design 0
 set eco_hold_repair 0
 
-# Final stage
-set final_stage 5_3_names
+# Final stage, after the Vt swaps on the routed database (vt_swap.tcl)
+set final_stage 5_4_vt

@@ -131,8 +131,16 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco_placed.odb $(TOP_SETUP) $(TOP_CLO
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/eco_route.tcl)
 	@grep -h "^eco\|^5_4" $(TOP_LOGS)/5_4_eco_route.log
 
+# Vt swaps on the routed database: drivers of slew misses on the extracted
+# parasitics take their LVT twins, with every wire kept
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_BUILD)/5_3_names.spef $(TOP_SETUP) $(TOP_CLOSURE) \
+  $(call hashed,$(TOP_FLOW)/vt_swap.tcl flow/common/eco.tcl)
+	@$(call run_logged,$(TOP_LOGS)/5_4_vt.log,\
+	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) $(TOP_FLOW)/vt_swap.tcl)
+	@grep -h "^vt\|^5_4" $(TOP_LOGS)/5_4_vt.log
+
 # Extraction, netlist, DEF and GDS with the partitions' layout
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_names.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_vt.odb $(TOP_SETUP) $(TOP_CLOSURE) $(call hashed,flow/common/final.tcl)
 	@$(call run_logged,$(TOP_LOGS)/6_final.log,\
 	  $(TOP_TREE_ENV) CONFIG=$(TOP_FLOW)/config.tcl $(TOP_OPENROAD) flow/common/final.tcl)
 	@grep -h "^6_final" $(TOP_LOGS)/6_final.log
