@@ -3,7 +3,7 @@ Jointer-BVH integration notes
 
 Jointer-BVH is delivered as one hard block, ``bvh_top``, on ASAP7 without the
 SLVT mask. It holds eight copies of the hardened partition ``bvh_partition``
-and 56 SRAM macros, in a routed outline of 780.300 x 308.88 um (top-route-3).
+and 56 SRAM macros, in a routed outline of 744.660 x 298.08 um (top-route-10).
 The GPU places one block in each graphics cluster, between the sort unit,
 which feeds the input stream from the west, and the L2 write port, which takes
 the output stream across the cluster to the east. The ports and registers are
@@ -66,35 +66,34 @@ column on the west side holds the register block, the input stage and the
 reset synchronizers, and one on the east side holds the output stage. The
 channels between partition columns carry power only.
 
-The outline follows from the partition's freeze outline, 171.072 x 124.2 um
-(partition-route-4, the database that partition-signoff-3 judged).
+The outline follows from the partition's outline at 53% utilization,
+162.216 x 118.8 um (partition-route-9, the database that partition-signoff-8
+judged).
 
-.. list-table:: Outline of top-route-3 (um)
+.. list-table:: Outline of top-route-10 (um)
    :header-rows: 1
 
    * - Direction
      - Parts
      - Total
    * - Width
-     - margin 2.052, west column 28.044, three column pitches of 183.024
-       (partition 171.072 and channel 11.952), last partition 171.072, east
+     - margin 2.052, west column 28.044, three column pitches of 174.096
+       (partition 162.216 and channel 11.880), last partition 162.216, east
        column 28.008, margin 2.052
-     - 780.300
+     - 744.660
    * - Height
-     - margin 2.16, south row 124.2, spine 56.16, north row 124.2, margin
+     - margin 2.16, south row 118.8, spine 56.16, north row 118.8, margin
        2.16
-     - 308.88
+     - 298.08
 
-That is 241,019 um2, more than the 224,000 um2 that the block's limits
-allow. A smaller partition outline would shrink the block, so the outline and
-the pin positions below may still change (see "Open items").
+That is 221,968 um2, within the 224,000 um2 that the block's limits allow.
 
 Every pin of the block sits on the west, south or east edge. On the side
 edges the pins stand 0.288 um apart on M4 tracks, in dictionary order of
 their names within each group, and the stream groups are centred on the
 spine. The LEF gives every pin's exact shape.
 
-.. list-table:: Pins of top-route-3 (x from the west edge, y from the south edge, in um)
+.. list-table:: Pins of top-route-10 (x from the west edge, y from the south edge, in um)
    :header-rows: 1
 
    * - Edge
@@ -106,17 +105,17 @@ spine. The LEF gives every pin's exact shape.
      - ``s_axil_*``
      - 106
      - M4
-     - y 193.7 to 224.0
+     - y 188.3 to 218.6
    * - West
      - ``s_axis_*``
      - 259
      - M4
-     - y 117.1 to 191.4
+     - y 111.8 to 186.1
    * - West
      - ``scan_in[42:0]``, ``scan_out[42:0]``, ``scan_en``, ``test_mode``
      - 88
      - M4
-     - y 89.8 to 114.9
+     - y 84.4 to 109.5
    * - South, under the west column
      - ``core_clk``, ``ctrl_clk``, ``core_rst_n``, ``ctrl_rst_n``
      - 4
@@ -126,7 +125,7 @@ spine. The LEF gives every pin's exact shape.
      - ``m_axis_*``
      - 259
      - M4
-     - y 117.1 to 191.4
+     - y 111.8 to 186.1
    * - North
      - none
      -
@@ -165,7 +164,7 @@ hierarchy. Neither target is met yet. Flat timing links every partition to
 its own routed netlist and takes the late arrival, with the 5% derate, at
 every register clock pin:
 
-.. list-table:: Clock arrival across the hierarchy at SS, flat timing on top-route-6 with partition-route-7 (ps)
+.. list-table:: Clock arrival across the hierarchy at SS, flat timing on top-eco-10 with partition-route-9 (ps)
    :header-rows: 1
 
    * - Clock
@@ -175,17 +174,19 @@ every register clock pin:
      - Skew
      - Target
    * - ``core_clk``
-     - 91,161, of which 74,128 in the partitions
-     - 770.0 (merge stop 3)
-     - 919.3 (partition 1)
-     - 149.4
+     - 91,169, of which 74,128 in the partitions
+     - 755.4 (merge stop 0)
+     - 859.8 (merge stop 2)
+     - 104.4
      - 595 insertion, 100 skew
    * - ``ctrl_clk``
      - 44
-     - 762.4
-     - 768.0
-     - 5.7
+     - 759.8
+     - 767.0
+     - 7.2
      - 595 insertion, 100 skew
+
+The partitions' registers arrive at 781.7 to 858.9 ps.
 
 The flat check takes arrivals at SS only. It times setup and hold at FF
 without recording arrivals there, and it was not run at TT, so insertion and
@@ -194,7 +195,7 @@ gives the mean arrival at the top's registers at every corner, with the
 partitions read through their timing models. The port budgets count from
 these means (see "Port timing").
 
-.. list-table:: Mean clock arrival at the registers, top-signoff-5 (ps)
+.. list-table:: Mean clock arrival at the registers, top-signoff-8 (ps)
    :header-rows: 1
 
    * - Clock
@@ -202,13 +203,13 @@ these means (see "Port timing").
      - TT
      - FF
    * - ``core_clk``
-     - 756.4
-     - 597.6
-     - 505.7
+     - 746.7
+     - 598.4
+     - 512.6
    * - ``ctrl_clk``
-     - 719.0
-     - 579.8
-     - 496.2
+     - 717.7
+     - 588.0
+     - 509.8
 
 Control clock
 ~~~~~~~~~~~~~
@@ -228,11 +229,11 @@ beside its wires, and then takes a few delay buffers at its root until it
 meets ``core_clk`` there within one buffer. Its latency then follows
 ``core_clk``'s from corner to corner.
 
-The clock figures above come from top-route-6, which has this path. There
-``ctrl_clk`` reaches the registers 37.4 ps ahead of ``core_clk`` at SS and
-9.5 ps ahead at FF, and top-signoff-5 meets hold in every mode and corner
-(+1.4 ps at FF), against -30.0 ps with the older match of 23 BUFx4 sized at
-SS (top-signoff-3).
+The clock figures above come from top-eco-10, which has this path. There
+``ctrl_clk`` reaches the registers 29.0 ps ahead of ``core_clk`` on average
+at SS and 2.8 ps ahead at FF, and top-signoff-8 meets hold in every mode
+and corner (+8.2 ps at FF), against -30.0 ps with the older match of 23
+BUFx4 sized at SS (top-signoff-3).
 
 Port timing
 -----------
@@ -431,7 +432,9 @@ with each partition drawing its whole power.
      - top-signoff-3
 
 Added up, the worst drops of the two levels come to at most 1.0% on VDD and
-1.3% on VSS.
+1.3% on VSS. On this commit's layout the partition reads 0.32% and 0.33%
+(partition-signoff-8) and the top 0.81% and 0.97% (top-signoff-8), 1.1% and
+1.3% added up.
 
 Power is taken at TT in func with ``core_clk`` at 1.25 ns and ``ctrl_clk``
 at 2.5 ns, from the activity of the testbench's workload run
@@ -455,7 +458,9 @@ from a simulation without cell delays, so glitch power is left out.
        clock 5.85 mW, registers 7.67 mW and logic 6.74 mW
      - top-signoff-3
 
-At 0.7 V the block draws about 340 mA (top-signoff-3).
+At 0.7 V the block draws about 340 mA (top-signoff-3). On this commit's
+layout the totals are 27.47 mW for a partition (partition-signoff-8) and
+241.1 mW for the block (top-signoff-8), which were not broken down.
 
 Scan and test
 -------------
@@ -487,11 +492,10 @@ constraints hold them constant by case analysis in each mode. The chip must
 change them only with both clocks stopped.
 
 A chain stays within one clock domain. The lengths and polarities below
-come from the scan shift simulation of partition-route-9 and the top of
-top-route-9 at global route (``make scan-shift-top``), which passed on all
-43 chains (91,157 flops). The detailed route adds no flop and no inverter
-to a chain. On an inverted chain ``scan_out`` gives the complement of the
-bit shifted in.
+come from the scan shift simulation of partition-route-9 and of the routed
+top of top-route-10 (``make scan-shift-top``), which passed on all 43
+chains (91,157 flops). On an inverted chain ``scan_out`` gives the
+complement of the bit shifted in.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -539,16 +543,12 @@ sign-off command reads. These items matter for integration:
 
 * clock insertion delay and skew across the hierarchy above the
   specification's targets (see "Clocks"),
-* setup in flat timing on ``m_axis_tready`` into the output stage's beat
-  gate (-22.5 ps at SS) and hold at FF (-0.9 ps on 8 endpoints), though
-  each level meets setup and hold on its own in release 1.0,
-* slew on 40 ``u_merge_2`` inputs at the top (350.4 ps against 320), and
-  clock slew at TT in the partition (97.0 ps against 60, 104.9 ps in the
-  53% outline),
-* the block's area above its limit in release 1.1. The partition now routes
-  in the 53% outline, which makes the top 744.660 x 298.08 um, so the
-  outline and the pin positions below will change with the next release,
+* clock slew at TT above 60 ps in the partition (104.9 ps on 480 flop clock
+  pins) and on one top flop in merge stop 1 (71.7 ps),
 * no passing sign-off run of the partition, which the top's run needs.
+
+Flat timing of top-eco-10 with partition-route-9 meets setup and hold at
+SS and FF, and each level meets them on its own.
 
 Release 1.0 (commit 52f960d) was built and checked from a clean clone, and
 its figures are those given in this document. Release 1.1 (commit 1f5fbd8)

@@ -382,3 +382,21 @@ The detailed route of the two nets ended clean in its first attempt (2
 violations in the first pass, 0 in the second). partition-signoff-6 then
 passed slack (hold +0.06 ps at FF on an emitter scan link that the flow's
 timer reads at +0.9 ps) and electrical (310.5 ps).
+
+Top of this RTL: Vt swaps only (top-eco-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-signoff-7 found 8 drivers over the slew limit on top-route-10, all
+placement buffers on deal-bus nets into partitions 3 and 4, and none of the
+u_merge_2 pins that ``make top-eco`` was written for. Since every route
+after a changed master or a new cell had cost a detailed route of the whole
+top, the top's chain now only swaps the drivers of slew misses to their LVT
+twins (``flow/bvh_top/vt_swap.tcl``, stage 5_4_vt), with no edit that a
+router must see::
+
+    vt: place14412 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
+    vt: 8 drivers swapped, slew and capacitance violations 8 before, 0 after
+
+The worst of them fell from 351.0 to 286.1 ps in the flow's timer at SS.
+``make top-eco`` stays outside the chain, last run at commit 3352c7d on
+top-route-6.

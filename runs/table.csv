@@ -92,3 +92,9 @@ bvh_partition sign-off with --record (limits with cells 24000; SIGNOFF OPEN; 27 
 bvh_top clock tree (53% partition; output beat muxes; overlap reset line; latency 272.8 ps read from the view),0.0062,0,0.0179,,,9802,top-route-9
 bvh_top global route (trunk rule kept for detailed routing),0.0106,0,0.0200,0,,9937,top-route-9
 bvh_top detailed route (trunk rule kept on M4 to M7; 66 Rect Only violations on M4 and M5 after 8 passes; stopped in pass 9),,,,0,66,,top-route-9
+bvh_top global route (no clock rule kept for detailed routing),0.0112,0,0.0200,0,,9955,top-route-10
+bvh_top final (0 violations after 6 passes),0.0304,0,0.0082,0,0,221968,top-route-10
+bvh_top sign-off with --record (SIGNOFF FAIL; 23 passed; ir on the old bump points; clocks 71.7 ps at TT on 1 pin; electrical 351.0 ps on 8 deal-bus drivers),0.0313,0,0.0082,,0,221968,top-signoff-7
+bvh_top Vt swaps on the routed database (8 deal-bus drivers to LVT; no wire changed; slacks at SS only),0.0179,0,0.0525,,,,top-eco-10
+bvh_top trial: trunk rule on M6 and M7 kept through detailed routing; upper clock nets on M5 to M7 (flat core_clk 640.6 to 758.0 ps),0.0388,0,0.0107,0,0,221968,trial-trunk-m6
+bvh_top sign-off with --record on top-eco-10 (SIGNOFF FAIL; 24 passed; clocks 71.7 ps at TT on 1 pin; electrical and goals fail only on stale pending rows; size and levels open),0.0313,0,0.0082,,0,221968,top-signoff-8

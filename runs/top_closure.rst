@@ -265,3 +265,80 @@ clock rule through detailed routing again (``keep_clock_rules`` empty), as
 top-route-8 routed clean that way. The next attempt should give the rule
 its double width on M6 and M7 only, where the trunk study placed the trunk,
 and leave M4 and M5 at their defaults.
+
+The routed top of this RTL (top-route-10 and top-eco-10)
+--------------------------------------------------------
+
+top-route-10 is top-route-9's flow with no clock rule kept through
+detailed routing, rebuilt from the placed database on partition-route-9's
+views. The tree gave the same figures as in top-route-9 (setup +6.2 ps,
+hold +17.9 ps, 71.4 ps of estimated skew). Global route came out at
++11.2 ps and +20.0 ps with no overflow, against +10.6 ps and +20.0 ps in
+top-route-9. Its first estimate before repair differs too (+11.6 ps and
+-5.2 ps against +14.3 ps and +2.4 ps), although the tree stage's inputs
+and report lines are the same, so the two runs part somewhere in global
+routing or its repair. The cause was not looked for. The detailed route
+reached zero in six passes (26,528, 4,908, 3,190, 203, 6 and 0
+violations, 74 minutes at 7 threads), and the final stage read setup
++30.4 ps and hold +8.2 ps.
+
+top-signoff-7 on it (``signoff run --record``, 8 jobs) gave SIGNOFF FAIL
+with 23 checks passed. Setup was +31.3 ps and hold +8.2 ps, the outline
+221,968 um2 against the 224,000 goal, and power 241.1 mW. Three checks
+did not pass for causes of the layout:
+
+* electrical: 8 deal-bus drivers over the 320 ps slew limit at SS, all
+  BUFx2 and BUFx3 placement buffers on nets from u_deal_3 to the
+  ``leaf_box`` pins of partitions 3 and 4 (about 100 to 170 um of wire)::
+
+      place14412/Y                            0.320000    0.351028   -0.031028 (VIOLATED)
+      place14419/Y                            0.320000    0.335884   -0.015884 (VIOLATED)
+
+* clocks: one top flop over the 60 ps clock slew at TT. The tree builder
+  hung ``u_merge_1/_7104_`` straight on an upper net of its tree
+  (``clknet_1_0_0_u_merge_1/output_clk``), whose BUFx16f drives six leaf
+  buffers and this flop over 54 um, with the flop at the far end::
+
+      fail slew/func/TT: 71.742 ps (at most 60), u_merge_1/_7104_/CLK; 1 of 17085 pins over
+
+* ir: the bump feed points in signoff/bvh_top.toml were still those of the
+  freeze outline, and two of them lay outside the smaller die. With the
+  points written again by ``make top-bump-sources`` from this floorplan,
+  ``signoff run --only ir`` passed both rails.
+
+The slew misses are mended by a stage on the routed database
+(``flow/bvh_top/vt_swap.tcl``, top-eco-10): on the extracted parasitics
+at SS it gives the drivers of the slew misses their LVT twins, which keep
+every pin shape, so no wire is touched and nothing is routed again::
+
+    vt: 8 drivers swapped, slew and capacitance violations 8 before, 0 after
+    5_4_vt: setup WNS 17.9 ps, TNS 0.0 ps, hold WNS 52.5 ps, std cells 52937 um2
+
+The worst of them reads 286.1 ps in the timer after the swap. The stage
+now stands between the routed database and the final stage. It was run on
+top-route-10's routed database without running the earlier stages again,
+since the settings that changed with it (``final_stage``) are read only by
+the final stage. The clock slew miss needs that flop moved to a leaf
+buffer, which changes two clock nets and needs a detailed route, and it is
+left open (signoff/pending).
+
+Flat timing (``make flat-timing``) on top-route-10 with partition-route-9,
+and again after the Vt swaps with the same figures,
+now closes setup and hold, and misses only the clock targets:
+
+======================  ========================  ========================
+check                   release 1.1               top-route-10
+======================  ========================  ========================
+setup at SS (ps)        -2.2                      +13.2
+hold at SS (ps)         n/a                       +20.4
+hold at FF (ps)         -3.4                      +0.1
+core_clk arrival (ps)   790.1 to 932.0            755.4 to 859.8
+core_clk skew (ps)      141.9                     104.4
+ctrl_clk arrival (ps)   784.9 to 790.1            759.8 to 767.0
+======================  ========================  ========================
+
+With the tree aimed at the latency of the partition that is linked, the
+latest register arrives 72 ps earlier and the skew across the hierarchy
+falls by 37 ps. The earliest pins are gated registers of merge stops 0 and
+1 (755.4 ps) and the latest are in merge stop 2 (859.8 ps) and partition 2
+(858.9 ps). The partitions' own registers span 781.7 to 858.9 ps.

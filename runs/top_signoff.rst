@@ -257,3 +257,33 @@ still in signoff/pending ("nothing fails under the pending row ...: remove
 the row"); both rows are removed. The slew misses are the A inputs of
 u_merge_2 cells, on nets that the ECO's ``repair_design`` buffered before
 its detailed route stalled.
+
+
+Sign-off on the routed top of this RTL (top-signoff-7 and -8)
+-------------------------------------------------------------
+
+top-signoff-7 judged top-route-10 and top-signoff-8 judged the same
+database after the Vt swaps of top-eco-10 (both ``signoff run --record``
+at 8 jobs, about 85 minutes each, with partition-route-9). The records of
+the layout, the Vt stage and the bump points are in runs/top_closure.rst.
+
+===========================  ===============================  ===============================
+check                        top-signoff-7 (top-route-10)     top-signoff-8 (top-eco-10)
+===========================  ===============================  ===============================
+setup                        +31.3 ps (func SS)               +31.3 ps (func SS), every mode and corner
+hold                         +8.2 ps at FF                    +8.2 ps at FF, every mode and corner
+slew                         351.0 ps at SS, 8 pins           313.4 ps at SS, 0 pins over
+clock slew at TT             71.7 ps, 1 of 17,085 pins        71.7 ps, 1 of 17,085 pins
+ir                           error: bump points off the die   VDD 0.81%, VSS 0.97%
+outline                      221,968 um2                      221,968 um2
+power                        241.1 mW                         241.1 mW
+verdict                      FAIL, 23 passed                  FAIL, 24 passed
+===========================  ===============================  ===============================
+
+In top-signoff-8 electrical and goals are marked FAIL only because their
+rows were still in signoff/pending ("nothing fails under the pending row
+...: remove the row"), and both rows are removed. The clock slew miss gets
+a row of its own (``bvh_top:clocks``), and size and levels stay open. The
+ir figures of top-signoff-7 come from ``signoff run --only ir`` after the
+bump points were written again. The run after the Vt swaps was not
+repeated with the rows removed.

@@ -472,3 +472,49 @@ Not modelled and not checked
   kept, at 222 to 260 ps for the far path at SS.
 * The flow was not run with any of these choices, so no figure here comes
   from a routed trunk on M6 or M7.
+
+Trial: the trunk on M6 and M7 with its rule kept
+------------------------------------------------
+
+A trial build of the top took this commit's flow with two settings
+changed, on the same placed database and partition views as top-route-10:
+the rule of twice the width and spacing covers only M6 and M7 (``create_ndr``
+in ``cts.tcl``) and is kept through detailed routing
+(``keep_clock_rules {clock_trunk}``), and the upper clock nets route on M5
+to M7 (``min_clock_layer M5``), so that their horizontal runs must take M6.
+M2 to M5 are rectangle-only layers in the tech LEF, which is where the rule
+on M4 to M7 had stalled top-route-9 at 66 ``Rect Only`` violations.
+
+A first try with the upper clock nets on M6 and M7 alone did not finish
+global routing. After 159 overflow iterations the router had dropped the
+rule from three gated-clock nets and was still short of room, and it was
+stopped. With M5 allowed, global routing gave no overflow (setup +9.9 ps,
+hold +20.0 ps). The trunk, branch and tap guides then run 1,084 um on M6
+and 104 um on M4, against 424 um on M6 and 770 um on M4 in top-route-10.
+The detailed route kept the rule on 20 nets and reached zero in seven
+passes (26,544, 5,200, 3,355, 166, 1, 1 and 0 violations, 92 minutes at 7
+threads beside other runs). Its final stage read setup +38.8 ps and hold
++10.7 ps.
+
+Flat timing on the trial, with partition-route-9:
+
+======================  ========================  ========================
+check                   top-route-10              trial, trunk on M6/M7
+======================  ========================  ========================
+setup at SS (ps)        +13.2                     +18.2
+hold at SS (ps)         +20.4                     +20.3
+hold at FF (ps)         +0.1                      +0.1
+core_clk arrival (ps)   755.4 to 859.8            640.6 to 758.0
+core_clk skew (ps)      104.4                     117.4
+partition registers     781.7 to 858.9            670.0 to 758.0
+ctrl_clk arrival (ps)   759.8 to 767.0            640.6 to 647.2
+======================  ========================  ========================
+
+The wide trunk takes about 100 ps off every register, so the latest one
+arrives at 758.0 ps against the 595 ps target. The tree's register roots
+were still aimed by the estimate of the old trunk, and the top's earliest
+registers (u_merge_0, u_input, u_ring_stop_0) now stand 30 ps ahead of the
+partitions, so the skew grew by 13 ps. The trial was not signed off, and
+this commit's flow does not include it. Its next step is to aim the
+register roots with the wire figures of the wide trunk before it is taken
+into the flow.

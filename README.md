@@ -18,9 +18,9 @@ the outer edges and the power-only channels (yellow) between the columns.
 In the spine are the ring stops (red), the merge stops (magenta) and the
 deal stages (green) of each column, the register block, input stage and
 resets in the west column (cyan) and the output stage (orange) at the east
-end. The routed top of top-route-6 is in runs/bvh_top_routed.png, and the
-routed partition at the 53% outline (partition-route-8, which
-partition-route-9 repeats pass for pass) in runs/bvh_partition_routed.png.
+end. The routed top of this commit (top-eco-10) is in
+runs/bvh_top_routed.png, and the routed partition (partition-route-9) in
+runs/bvh_partition_routed.png.
 
 **Status: not signed off.** The RTL is complete at full size and passes its
 testbench with 100% line and branch coverage. It was frozen at commit
@@ -33,38 +33,40 @@ both resets are low, runs/reset_overlap.rst).
 The partition is routed at the 53% outline of the specification (162.216 x
 118.8 um) as partition-route-9, and partition-signoff-8 gives SIGNOFF OPEN
 with 27 checks passed and only the clock slew at TT open. The top of this
-commit (top-route-9, 744.660 x 298.08 um on that partition) closes timing
-through global route (setup +10.6 ps, hold +20.0 ps, no overflow), but its
-detailed route with the trunk's wide-wire rule kept stalled at 66
-violations after 8 passes and was stopped, so it has no routed database and
-no sign-off run yet.
+commit is routed on that partition at 744.660 x 298.08 um (top-route-10,
+with the Vt swaps of top-eco-10 on its routed database). top-signoff-8
+gives SIGNOFF FAIL with 24 checks passed. Setup, hold, slew, IR drop, DRC,
+LVS and the outline goal pass, the clock slew at TT misses on one flop
+(71.7 ps against 60), and size and levels stay open. The run also marked
+electrical and goals as failed only because their rows were still in
+`signoff/pending` with nothing failing under them, and this commit removes
+those rows. Flat timing across both levels meets setup and hold and misses
+the clock insertion delay and skew across the hierarchy.
 
-The last complete top is that of release 1.1 (commit 1f5fbd8,
-runs/release.rst), built at the partition's freeze outline with the output
-stage's clock gate and the old reset line. Releases 1.0 (commit 52f960d)
-and 1.1 both rebuilt from clean clones, and neither is signed off. The
-figures below name the run that gave them.
+Releases 1.0 (commit 52f960d) and 1.1 (commit 1f5fbd8, runs/release.rst)
+were rebuilt from clean clones at the partition's freeze outline, and
+neither is signed off. The figures below name the run that gave them.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,419 (random keys), 2,770 (deepest crossing chain), at three node credits | testbench `+test=workload`, `+test=deep` in `signoff run --only bench` (this commit) |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +3.17 ps in release 1.1, +31.9 ps in the 53% outline; top +17.5 ps, met in every mode and corner (release 1.0); flat -2.2 ps on m_axis_tready into a clock gate's enable (release 1.1, -22.5 ps in release 1.0) | partition: release 1.1, partition-signoff-7; top: release 1.0; flat: release 1.1 |
-| Hold at SS and FF | slack at least 0 | partition +1.5 ps at FF in release 1.1, +0.06 ps in the 53% outline; top +1.4 ps at FF, met in every mode and corner (release 1.0); flat -3.4 ps at FF on one loader scan link (release 1.1) | partition: release 1.1, partition-signoff-7; top: release 1.0; flat: release 1.1 |
-| Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 318.2 ps in release 1.1, 310.5 ps in the 53% outline; top 350.4 ps on 40 u_merge_2 inputs | partition: release 1.1, partition-signoff-7; top: release 1.0 |
-| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` in release 1.1 |
-| RVT share of standard cells, each level | at least 30% | partition 90.5% (28,841 of 31,840 cells), top 96.7% (49,884 of 51,575 cells), routed | `make check-cells` in release 1.1 |
-| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 932.0 ps, ctrl_clk up to 790.1 ps (SS, flat): **missed**; the tree of top-route-9 estimates the latest register at 793.8 ps | `make flat-timing` in release 1.1; top-route-9 tree report |
-| Clock skew across the hierarchy | at most 100 ps | core_clk 141.9 ps, ctrl_clk 5.2 ps (SS, flat): **missed**; the tree of top-route-9 estimates 71.4 ps between the earliest and latest register of both levels | `make flat-timing` in release 1.1; top-route-9 tree report |
-| Clock slew at TT (specification's limits) | at most 60 ps | partition 97.0 ps on 448 of 9,259 flops in release 1.1, 104.9 ps on 480 in the 53% outline | release 1.1, partition-signoff-7 |
-| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels; the scan ports are untimed for setup in func, and the plain hand-off SDC read back in OpenSTA matches the sign-off slacks within 0.001 ps on both levels | partition-signoff-4, top-signoff-5, `make views-check` |
-| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 19,271 um2 in the 53% outline, routed clean; the top of release 1.1 is at the freeze outline, 780.300 x 308.88 um (2.53 to 1), 241,019 um2: **missed**; top-route-9 is floorplanned on the 53% partition at 744.660 x 298.08 um (2.50 to 1), 221,968 um2, but not routed | partition-signoff-8, release 1.1, top-route-9 floorplan |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +31.9 ps; top +31.3 ps (m_axis_tready into u_output), met in every mode and corner; flat +13.2 ps at SS | partition-signoff-8; top-signoff-8; `make flat-timing` on top-eco-10 with partition-route-9 |
+| Hold at SS and FF | slack at least 0 | partition +0.06 ps at FF; top +8.2 ps at FF, met in every mode and corner; flat +20.4 ps at SS, +0.1 ps at FF | partition-signoff-8; top-signoff-8; `make flat-timing` on top-eco-10 |
+| Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 310.5 ps; top 313.4 ps after the Vt swaps of top-eco-10 (351.0 ps on 8 deal-bus drivers before them, top-signoff-7) | partition-signoff-8; top-signoff-8 |
+| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` on partition-route-9 and top-eco-10 |
+| RVT share of standard cells, each level | at least 30% | partition 91.1% (28,697 of 31,497 cells), top 96.8% (51,380 of 53,049 cells), routed | `make check-cells` on partition-route-9 and top-eco-10 |
+| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 859.8 ps, ctrl_clk up to 767.0 ps (SS, flat): **missed** | `make flat-timing` on top-eco-10 with partition-route-9 |
+| Clock skew across the hierarchy | at most 100 ps | core_clk 104.4 ps (755.4 to 859.8 ps), ctrl_clk 7.2 ps (SS, flat): **missed** | `make flat-timing` on top-eco-10 with partition-route-9 |
+| Clock slew at TT (specification's limits) | at most 60 ps | partition 104.9 ps on 480 of 9,259 flops: **missed**; top 71.7 ps on 1 of 17,085 clock pins: **missed** | partition-signoff-8; top-signoff-8 |
+| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels, with the scan ports untimed for setup in func; the plain hand-off SDC read back in OpenSTA matched the sign-off slacks within 0.001 ps on both levels of release 1.0 | partition-signoff-8, top-signoff-8; `make views-check` in release 1.0 |
+| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 162.216 x 118.8 um, 19,271 um2; top 744.660 x 298.08 um (2.50 to 1), 221,968 um2; both met | partition-signoff-8, top-signoff-8 |
 | Partition utilization | 53% at start | 52.8% at floorplan in the 53% outline, held to 52 to 54% by `scripts/check_floorplan.tcl`; 47.8% in the freeze outline of release 1.1 | partition-route-8 |
-| Channels between partitions | at most 12 um | 11.952 um | top floorplan |
+| Channels between partitions | at most 12 um | 11.880 um | top-route-10 floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
-| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.66%, VSS 0.96% | release 1.0 |
-| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Placed, without fill and taps: partition 31,497 (routed, partition-route-9), top 52,789 of its own (top-route-9 at global route), block 8 x 31,497 + 52,789 = 304,765: **about 47% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-route-9 |
+| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.81%, VSS 0.97% | partition-signoff-8; top-signoff-8 |
+| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Routed, without fill and taps: partition 31,497, top 53,049 of its own, block 8 x 31,497 + 53,049 = 305,025: **about 47% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-eco-10 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
 The memory views of the kit are typical-only, so every figure on a path into
@@ -89,8 +91,8 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit 4afab09) passed all
-twelve steps in 21 minutes, most of it the two levels' function runs. The top's mutants pass
+A rehearsal on a clean clone with an empty HOME (commit ec9f348) passed all
+twelve steps in 20 minutes, most of it the two levels' function runs. The top's mutants pass
 at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
@@ -109,8 +111,11 @@ each level and the project's own checks, each item leaving its verdict in
 `build/signoff/ITEM.result`. With `-j3` the partition's items run beside the
 top's flow. Each level's flow runs at a fixed thread count (partition 6, top
 7, `PARTITION_THREADS` and `TOP_THREADS`), because the detailed route's
-result depends on it. At those counts a clean clone rebuilds the recorded
-databases exactly, in about 4.5 hours on 15 cores and 47 GB (runs/release.rst).
+result depends on it. At those counts clean clones rebuilt the recorded
+databases of releases 1.0 and 1.1 exactly, in about 4.5 hours on 15 cores
+and 47 GB (runs/release.rst). This commit's top has not been rebuilt from a
+clean clone, and two builds of it from the same placed database parted in
+global routing (top-route-9 and top-route-10, runs/top_closure.rst).
 
 ## Layout of the repository
 
@@ -134,11 +139,10 @@ Four targets that `signoff` does not measure have checks of their own
 check-cells flat-timing`, and `make checks-bad` runs each on a spoiled input,
 where it must fail. On this commit's RTL the four-state run passed 3,668
 checks, the scan shift passed on the partition's 4 chains
-(partition-route-9) and on all 43 chains of the top of top-route-9 at global
-route, and check-cells passed on partition-route-9 (91.1% RVT) and on that
-top (96.8% RVT, no SLVT cell). Flat timing needs the routed top and was not
-run on this RTL. In release 1.1 it failed on setup (-2.2 ps), on hold at FF
-(-3.4 ps) and on clock insertion and skew.
+(partition-route-9) and on all 43 chains of the routed top (91,157 flops,
+top-eco-10), and check-cells passed on both routed levels. Flat timing on
+top-eco-10 with partition-route-9 passes setup and hold at SS and FF and
+fails on the clock insertion delay and skew (Targets above).
 
 ## Open items
 
@@ -149,28 +153,26 @@ See `signoff/pending` and the run records in runs/. In short:
   partition-signoff-8). Four ways of giving the delta-register flops short
   clock nets failed to route in the loader patch, and larger gates stalled
   in the ECO's detailed route (runs/partition_route.rst, runs/eco.rst),
-* the top of this commit (top-route-9) has no routed database. Its detailed
-  route with the trunk rule kept stood at 66 `Rect Only` violations on M4
-  and M5 after 8 passes and was stopped (runs/top_closure.rst). The flow now
-  takes every clock rule off before detailed routing again, as in
-  top-route-8, which routed clean. The top has no sign-off run and no flat
-  timing on this RTL, so its outline (221,968 um2 against the 224,000
-  goal), slew and clock figures are not measured after routing,
+* the top misses the clock slew at TT on one flop of merge stop 1 (71.7 ps
+  against 60), which the tree builder hung on an upper tree net. Moving it
+  to a leaf buffer needs a detailed route on the routed top, which was not
+  run (runs/top_closure.rst),
 * the top's size: 37,424 synthesized cells against the size check's
   24,000, and the block as placed about 47% over the plan (Cells row
   above),
-* the top's slew on 40 u_merge_2 inputs (350.4 ps, release 1.0). Its ECO,
-  `make top-eco`, resizes their driver (300.9 ps in the timer), but its
-  detailed route has not finished (top-eco-9, run at commit 3352c7d on
-  top-route-6). It stays outside the chain until a routed top of this
-  commit shows whether it is still needed (runs/eco.rst). The same holds
-  for `make partition-eco-gates`, last run on partition-route-7,
-* clock insertion and skew across the hierarchy: 932.0 ps and 141.9 ps
-  against 595 ps and 100 ps in release 1.1. The tree of top-route-9 puts
-  the latest register near 794 ps at SS with 71.4 ps of skew (estimate),
-* flat timing of release 1.1 failed on setup (-2.2 ps into the beat gate,
-  which is gone from this RTL) and on hold at FF (-3.4 ps inside a
-  partition),
-* a top sign-off run takes about 76 minutes at 12 cores and the full top
+* clock insertion and skew across the hierarchy: 859.8 ps and 104.4 ps
+  against 595 ps and 100 ps (flat timing, top-eco-10). A trial with the
+  trunk's wide-wire rule on M6 and M7 kept through detailed routing routed
+  clean and took about 100 ps off every register (758.0 ps), but its skew
+  grew to 117.4 ps, since the register roots were aimed by the old trunk's
+  estimate. It is not in this flow (runs/top_trunk.rst),
+* the top's ECOs that this layout no longer needs stay in the tree outside
+  the chain: `make top-eco` (driver resize for the u_merge_2 slew of
+  release 1.0, last run at commit 3352c7d on top-route-6, runs/eco.rst) and
+  `make partition-eco-gates` (clock gate sizes, last run at commit ecc384a
+  on partition-route-7). The slew misses of this layout are mended by the
+  Vt swaps of top-eco-10 (`flow/bvh_top/vt_swap.tcl`), which are in the
+  chain,
+* a top sign-off run takes about 80 minutes at 8 jobs and the full top
   scan shift simulation about 25 minutes. The top's detailed route took
-  2 h 47 min in release 1.1 beside other runs.
+  74 minutes in top-route-10.
