@@ -91,8 +91,8 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit ec9f348) passed all
-twelve steps in 20 minutes, most of it the two levels' function runs. The top's mutants pass
+A rehearsal on a clean clone with an empty HOME (commit b52f884) passed all
+twelve steps in 18 minutes, most of it the two levels' function runs. The top's mutants pass
 at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
