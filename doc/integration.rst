@@ -340,19 +340,19 @@ completes before the listed edge counts as done.
      - ``s_axis_tready`` low from edge 3, and no new ``m_axis`` beat offered
        from edge 8
      - ``s_axis_tready`` within 8 core_clk cycles. After a reset that
-       abandoned a batch whose input was complete, 15 cycles if no output
-       beat is left to send, else 8 cycles after the held or closing beat
-       is accepted.
+       abandoned a batch whose input was complete, 15 cycles after
+       ``core_rst_n`` rises, or 8 cycles after the last held or closing
+       beat is accepted if that is later.
    * - ``ctrl_rst_n`` alone
      - 8 ctrl_clk cycles (20 ns)
      - every AXI4-Lite ready and valid output low from edge 3
      - the AXI4-Lite ready signals within 4 ctrl_clk cycles
    * - Both
-     - each for at least its own minimum, and both low together for more
-       than 10 core_clk cycles (12.5 ns). Under 8 cycles together they act
-       as two resets alone. 8 to 10 cycles can act either way, and the
-       chip must avoid that band, because the stream neighbours cannot
-       know which outcome to follow.
+     - each for at least its own minimum, and both low together for at
+       least 10 core_clk cycles (12.5 ns). Under 8 cycles together they act
+       as two resets alone. From 8 cycles up to 10 they can act either way,
+       and the chip must avoid that band, because the stream neighbours
+       cannot know which outcome to follow.
      - as for each alone, and ``m_axis_tvalid`` low from edge 17 after the
        later pin falls
      - as for each alone

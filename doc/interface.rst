@@ -37,12 +37,12 @@ released at any time. The minimum assertion is 16 ``core_clk`` cycles for
 ``core_rst_n`` and 8 ``ctrl_clk`` cycles for ``ctrl_rst_n``.
 
 The two resets count as asserted together when both pins are low at the same
-time for more than 10 ``core_clk`` cycles (12.5 ns). Two resets asserted for
+time for at least 10 ``core_clk`` cycles (12.5 ns). Two resets asserted for
 their minimum lengths with falling edges at most 5 ``core_clk`` cycles apart
 do so. When both pins are low together for less than 8 ``core_clk`` cycles
 (10 ns), for example when one reset catches the tail of the other, each acts
-as it does alone. An overlap of 8 to 10 cycles can give either outcome, so
-the chip must keep its resets out of that band.
+as it does alone. An overlap of 8 cycles or more but less than 10 can give
+either outcome, so the chip must keep its resets out of that band.
 
 A reset acts only once it has passed its synchronizer, so the ports keep
 working for a few cycles after a reset pin falls. A transfer that completes
@@ -81,10 +81,10 @@ signals rise at most 4 ``ctrl_clk`` cycles after ``ctrl_rst_n`` rises.
 rises when no batch was running or when the rest of an input packet is to be
 dropped. When the reset abandoned a batch whose input was complete, it rises
 once the output packet is closed. That is 15 cycles after ``core_rst_n``
-rises when no output beat is left to send, and otherwise 8 cycles after the
-held beat or the closing beat, whichever is accepted last. An
-ERROR event of a batch that a core reset aborts is lost if it has not reached
-the register block when the reset acts, while ERROR.aborted is always set.
+rises, or 8 cycles after the last held or closing beat is accepted if that is
+later. An ERROR event of a batch that a core reset aborts is lost if it has
+not reached the register block when the reset acts, while ERROR.aborted is
+always set.
 
 Input stream
 ------------
