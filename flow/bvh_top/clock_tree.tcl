@@ -265,3 +265,76 @@ proc report_clock_arrivals {file} {
     close $channel
     puts "report_clock_arrivals: $file"
 }
+
+# Registers left on upper tree nets
+# The builder fills its clusters 24 sinks at a time and hangs a left-over
+# register straight on the net above, next to the leaf buffers. At the far
+# end of that net its clock slew reached 71.7 ps at TT against 60
+# (top-signoff-7), so each such register moves to the nearest leaf buffer
+# on the same net. Returns the number moved.
+proc leaf_registers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set leaves {}
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]]} {
+                incr buffers
+                set output [[$inst findITerm Y] getNet]
+                if {![llength [clock_buffer_loads $output]]} {
+                    lappend leaves $inst
+                }
+            } else {
+                lappend registers $iterm
+            }
+        }
+        if {!$buffers || ![llength $registers]} {
+            continue
+        }
+        if {![llength $leaves]} {
+            error "leaf_registers: [$net getName] drives registers and buffers but no leaf buffer"
+        }
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            set nearest ""
+            set best 0
+            foreach leaf $leaves {
+                lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $leaf
+                    set best $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Clock buffers among a net's loads
+proc clock_buffer_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}

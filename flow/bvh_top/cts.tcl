@@ -247,6 +247,7 @@ foreach name $builder {
     incr copies [split_clock_driver [$block findInst $name] Y $clock_leaf_split_span clock_split]
 }
 puts "clock clusters: $copies copies for [llength $builder] builder buffers"
+puts "leaf registers: [leaf_registers] moved off upper tree nets"
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
