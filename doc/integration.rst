@@ -3,7 +3,7 @@ Jointer-BVH integration notes
 
 Jointer-BVH is delivered as one hard block, ``bvh_top``, on ASAP7 without the
 SLVT mask. It holds eight copies of the hardened partition ``bvh_partition``
-and 56 SRAM macros, in a routed outline of 744.660 x 298.08 um (top-route-10).
+and 56 SRAM macros, in a routed outline of 744.660 x 298.08 um (top-route-11).
 The GPU places one block in each graphics cluster, between the sort unit,
 which feeds the input stream from the west, and the L2 write port, which takes
 the output stream across the cluster to the east. The ports and registers are
@@ -70,7 +70,7 @@ The outline follows from the partition's outline at 53% utilization,
 162.216 x 118.8 um (partition-route-9, the database that partition-signoff-8
 judged).
 
-.. list-table:: Outline of top-route-10 (um)
+.. list-table:: Outline of top-route-11 (um)
    :header-rows: 1
 
    * - Direction
@@ -93,7 +93,7 @@ edges the pins stand 0.288 um apart on M4 tracks, in dictionary order of
 their names within each group, and the stream groups are centred on the
 spine. The LEF gives every pin's exact shape.
 
-.. list-table:: Pins of top-route-10 (x from the west edge, y from the south edge, in um)
+.. list-table:: Pins of top-route-11 (x from the west edge, y from the south edge, in um)
    :header-rows: 1
 
    * - Edge
@@ -164,7 +164,7 @@ hierarchy. Neither target is met yet. Flat timing links every partition to
 its own routed netlist and takes the late arrival, with the 5% derate, at
 every register clock pin:
 
-.. list-table:: Clock arrival across the hierarchy at SS, flat timing on top-eco-10 with partition-route-9 (ps)
+.. list-table:: Clock arrival across the hierarchy at SS, flat timing on top-eco-11 with partition-route-9 (ps)
    :header-rows: 1
 
    * - Clock
@@ -175,18 +175,19 @@ every register clock pin:
      - Target
    * - ``core_clk``
      - 91,169, of which 74,128 in the partitions
-     - 755.4 (merge stop 0)
-     - 859.8 (merge stop 2)
-     - 104.4
+     - 738.5 (merge stop 1)
+     - 846.1 (partition 0)
+     - 107.6
      - 595 insertion, 100 skew
    * - ``ctrl_clk``
      - 44
-     - 759.8
-     - 767.0
-     - 7.2
+     - 744.5
+     - 751.5
+     - 7.0
      - 595 insertion, 100 skew
 
-The partitions' registers arrive at 781.7 to 858.9 ps.
+The partitions' registers arrive at 768.9 to 846.1 ps, and the top's at
+738.5 to 830.8 ps.
 
 The flat check takes arrivals at SS only. It times setup and hold at FF
 without recording arrivals there, and it was not run at TT, so insertion and
@@ -195,7 +196,7 @@ gives the mean arrival at the top's registers at every corner, with the
 partitions read through their timing models. The port budgets count from
 these means (see "Port timing").
 
-.. list-table:: Mean clock arrival at the registers, top-signoff-8 (ps)
+.. list-table:: Mean clock arrival at the registers, top-signoff-9 (ps)
    :header-rows: 1
 
    * - Clock
@@ -203,13 +204,13 @@ these means (see "Port timing").
      - TT
      - FF
    * - ``core_clk``
-     - 746.7
-     - 598.4
-     - 512.6
+     - 735.0
+     - 588.4
+     - 503.7
    * - ``ctrl_clk``
-     - 717.7
-     - 588.0
-     - 509.8
+     - 703.6
+     - 575.0
+     - 497.9
 
 Control clock
 ~~~~~~~~~~~~~
@@ -229,10 +230,10 @@ beside its wires, and then takes a few delay buffers at its root until it
 meets ``core_clk`` there within one buffer. Its latency then follows
 ``core_clk``'s from corner to corner.
 
-The clock figures above come from top-eco-10, which has this path. There
-``ctrl_clk`` reaches the registers 29.0 ps ahead of ``core_clk`` on average
-at SS and 2.8 ps ahead at FF, and top-signoff-8 meets hold in every mode
-and corner (+8.2 ps at FF), against -30.0 ps with the older match of 23
+The clock figures above come from top-eco-11, which has this path. There
+``ctrl_clk`` reaches the registers 31.4 ps ahead of ``core_clk`` on average
+at SS and 5.8 ps ahead at FF, and top-signoff-9 meets hold in every mode
+and corner (+6.8 ps at FF), against -30.0 ps with the older match of 23
 BUFx4 sized at SS (top-signoff-3).
 
 Port timing
@@ -493,7 +494,7 @@ change them only with both clocks stopped.
 
 A chain stays within one clock domain. The lengths and polarities below
 come from the scan shift simulation of partition-route-9 and of the routed
-top of top-route-10 (``make scan-shift-top``), which passed on all 43
+top of top-eco-11 (``make scan-shift-top``), which passed on all 43
 chains (91,157 flops). On an inverted chain ``scan_out`` gives the
 complement of the bit shifted in.
 
@@ -544,10 +545,10 @@ sign-off command reads. These items matter for integration:
 * clock insertion delay and skew across the hierarchy above the
   specification's targets (see "Clocks"),
 * clock slew at TT above 60 ps in the partition (104.9 ps on 480 flop clock
-  pins) and on one top flop in merge stop 1 (71.7 ps),
+  pins),
 * no passing sign-off run of the partition, which the top's run needs.
 
-Flat timing of top-eco-10 with partition-route-9 meets setup and hold at
+Flat timing of top-eco-11 with partition-route-9 meets setup and hold at
 SS and FF, and each level meets them on its own.
 
 Release 1.0 (commit 52f960d) was built and checked from a clean clone, and

@@ -15,16 +15,16 @@ bvh_partition,timed_endpoints,39638
 bvh_partition,wire_length_um,376113
 bvh_top,bench_batch_cycles,2419
 bvh_top,bench_deep_batch_cycles,2770
-bvh_top,cell_area_um2,9737.19
+bvh_top,cell_area_um2,9708.09
 bvh_top,core_area_um2,217546
 bvh_top,die_area_um2,221968
 bvh_top,excepted_endpoints,98
 bvh_top,exceptions,8
-bvh_top,hold_slack_ns,0.008248
+bvh_top,hold_slack_ns,0.006833
 bvh_top,max_delays_ns,11.25
 bvh_top,period_ns,1.25
-bvh_top,power_mw,241.087
-bvh_top,setup_slack_ns,0.031305
+bvh_top,power_mw,21.3074
+bvh_top,setup_slack_ns,0.02594
 bvh_top,synth_cells,39699
 bvh_top,timed_endpoints,76564
-bvh_top,wire_length_um,991066
+bvh_top,wire_length_um,991663

@@ -98,3 +98,8 @@ bvh_top sign-off with --record (SIGNOFF FAIL; 23 passed; ir on the old bump poin
 bvh_top Vt swaps on the routed database (8 deal-bus drivers to LVT; no wire changed; slacks at SS only),0.0179,0,0.0525,,,,top-eco-10
 bvh_top trial: trunk rule on M6 and M7 kept through detailed routing; upper clock nets on M5 to M7 (flat core_clk 640.6 to 758.0 ps),0.0388,0,0.0107,0,0,221968,trial-trunk-m6
 bvh_top sign-off with --record on top-eco-10 (SIGNOFF FAIL; 24 passed; clocks 71.7 ps at TT on 1 pin; electrical and goals fail only on stale pending rows; size and levels open),0.0313,0,0.0082,,0,221968,top-signoff-8
+bvh_top clock tree with registers moved off upper tree nets (11 moved),0.0047,0,0.0179,,,9775,top-route-11
+bvh_top global route,0.0135,0,0.0200,0,,9926,top-route-11
+bvh_top final before the setup Vt swaps (0 violations after 6 passes; 5 slew drivers to LVT; flat setup -2.9 ps),0.0158,0,0.0066,0,0,221968,top-route-11
+bvh_top Vt stage with setup swaps (40 u_output cells to LVT under 25 ps; no wire changed; flat setup +7.1 ps),0.0258,0,0.0066,0,0,221968,top-eco-11
+bvh_top sign-off with --record on top-eco-11 (SIGNOFF FAIL; 26 passed; clocks fails only on its stale pending row; clock slew 29.8 ps at TT; size and levels open),0.0259,0,0.0068,,0,221968,top-signoff-9

@@ -342,3 +342,91 @@ latest register arrives 72 ps earlier and the skew across the hierarchy
 falls by 37 ps. The earliest pins are gated registers of merge stops 0 and
 1 (755.4 ps) and the latest are in merge stop 2 (859.8 ps) and partition 2
 (858.9 ps). The partitions' own registers span 781.7 to 858.9 ps.
+
+Registers on upper tree nets (top-route-11 and top-eco-11)
+----------------------------------------------------------
+
+The clock slew miss of top-signoff-7 and -8 (``u_merge_1/_7104_/CLK``,
+71.7 ps at TT) was not a single flop out of place. The builder fills its
+clusters 24 sinks at a time, and a register left over hangs straight on
+the net above, next to the leaf buffers. A scan of top-route-10's tree
+found 11 such nets, each with one register: 3 in merge stop 1, 3 in merge
+stop 2, 3 in merge stop 3 and 2 in the output stage's skid buffer. Only
+``_7104_``, at the far end of a 54 um net, was over the limit. The tree
+stage now moves every register on a net that also drives clock buffers to
+the nearest leaf buffer on that net (``leaf_registers`` in
+``flow/bvh_top/clock_tree.tcl``), which was 2.0 to 14.5 um away here, and no
+such net is left after the tree or after global routing::
+
+    leaf registers: 11 moved off upper tree nets
+
+top-route-11 is the top rebuilt from the placed database of top-route-10
+with that change, on partition-route-9's views. The build folder came
+from a new checkout, whose files all had new dates. The platform stamp
+(``flow/setup_platform.sh``) and the top's netlist were set back to their
+old dates after a first start had rebuilt both with the same content
+(``cmp`` against the trial's copy of the netlist), so that only the
+stages from the tree on ran again.
+
+======================  ====================  ====================
+stage                   top-route-10          top-route-11
+======================  ====================  ====================
+tree setup (ps)         +6.2                  +4.7
+tree hold (ps)          +17.9                 +17.9
+estimated skew (ps)     71.4                  71.4
+global route setup      +11.2                 +13.5
+global route hold       +20.0                 +20.0
+overflow                0                     0
+detailed route passes   6 (74 min)            6 (77 min)
+final setup (ps)        +30.4                 +15.8
+final hold (ps)         +8.2                  +6.6
+======================  ====================  ====================
+
+The detailed route gave 26,329, 5,032, 3,342, 173, 3 and 0 violations at
+7 threads. The Vt stage swapped 5 deal-bus drivers for slew (5 violations
+before, 0 after).
+
+Flat timing on this database failed setup at SS by 2.9 ps on two paths
+from ``m_axis_tready`` into u_output, which the flow read at +15.8 ps::
+
+    flat ss setup_wns_ps                     -2.9   limit >=0        FAIL (TNS -4.4 ps, 2 endpoints)
+
+Flat timing counts the port budgets from the mean arrival of every
+register, the partitions' included, and its reference pin sat 28 ps after
+the flow's, so these paths read about 19 ps worse there (top-route-10:
++30.4 ps in the flow, +13.2 ps flat). In this route the same paths lost
+15 ps in the flow itself, in the fan-out of the ready input into each
+bit's next-state logic (an OA21x2 at 71 ps behind a BUFx6f with 35
+loads). The Vt stage now also gives LVT twins to RVT cells on paths under
+25 ps of setup, undoing a swap that leaves the cell's output under 10 ps
+of hold at FF (top-eco-11)::
+
+    vt setup: 40 cells swapped, 0 undone for hold, setup WNS 15.8 ps before, 25.8 ps after
+    6_final: setup WNS 25.8 ps, TNS 0.0 ps, hold WNS 6.6 ps, std cells 52937 um2
+
+All 40 are in u_output, 6 of them hold buffers. Two faults of the stage
+came out on the way. Its SDC had been read before the SPEF, so the port
+budgets were measured from a clock arrival without wires, and it read
++27.5 ps for these paths. And after the swaps its own session read
+-1088.7 ps, against +25.8 ps in a new session on the saved database, so
+it now reads the SPEF again before its figures. Whether the hold guard
+inside the loop saw the right figures was not checked, but the saved
+database keeps hold at 6.6 ps in a new session and in the final stage.
+
+Flat timing (``make flat-timing``) with partition-route-9:
+
+======================  ====================  ==============================
+check                   top-route-10          top-eco-11
+======================  ====================  ==============================
+setup at SS (ps)        +13.2                 +7.1 (-2.9 before the swaps)
+hold at SS (ps)         +20.4                 +20.4
+hold at FF (ps)         +0.1                  +0.1
+core_clk arrival (ps)   755.4 to 859.8        738.5 to 846.1
+core_clk skew (ps)      104.4                 107.6
+ctrl_clk arrival (ps)   759.8 to 767.0        744.5 to 751.5
+======================  ====================  ==============================
+
+The earliest register is now ``u_merge_1/_5623_`` (738.5 ps) and the
+latest ``u_partition_0/exchange/_7259_`` (846.1 ps). The tree stage's
+estimate was the same as in top-route-10, so the 3.2 ps more skew comes
+from the routed clock nets.

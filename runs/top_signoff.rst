@@ -287,3 +287,40 @@ a row of its own (``bvh_top:clocks``), and size and levels stay open. The
 ir figures of top-signoff-7 come from ``signoff run --only ir`` after the
 bump points were written again. The run after the Vt swaps was not
 repeated with the rows removed.
+
+Sign-off on the top with leaf registers (top-signoff-9)
+-------------------------------------------------------
+
+top-signoff-9 (``signoff run --record``, 8 jobs, 90 minutes) judged
+top-eco-11, the top rebuilt with every register moved off the upper tree
+nets and with the setup Vt swaps (runs/top_closure.rst). A first start on
+top-route-11 before the setup swaps was stopped after 20 minutes, when flat
+timing showed the setup miss, and is not recorded.
+
+===========================  ===============================  ===============================
+check                        top-signoff-8 (top-eco-10)       top-signoff-9 (top-eco-11)
+===========================  ===============================  ===============================
+setup                        +31.3 ps (func SS)               +25.9 ps (func SS), every mode and corner
+hold                         +8.2 ps at FF                    +6.8 ps at FF, every mode and corner
+slew                         313.4 ps at SS, 0 pins over      310.8 ps at SS, 0 pins over
+clock slew at TT             71.7 ps, 1 of 17,085 pins        29.8 ps, 0 pins over
+top register skew            96.3 ps                          82.8 ps
+mean arrival, core_clk SS    746.7 ps                         735.0 ps
+outline                      221,968 um2                      221,968 um2
+verdict                      FAIL, 24 passed                  FAIL, 26 passed
+===========================  ===============================  ===============================
+
+The clock slew at TT now passes at every top clock pin, and ``clocks``
+fails only on its own pending row ("nothing fails under the pending row
+bvh_top:clocks: remove the row"), which this commit removes. Size and levels
+stay open.
+
+Two figures of this run are not comparable with top-signoff-8. Its levels
+check found no sign-off run of the partition ("no run of its own has judged
+this GDS"), because the build folder kept partition-signoff-8 outside
+``build/signoff``, so the block's power counts the top's own cells only
+(21.3 mW, against 21.35 mW of the top's own cells and 241.1 mW with the
+eight partitions in top-signoff-8), and the IR drop (0.47%) leaves out the
+partitions' current. With ``build/signoff/bvh_partition`` linked to
+partition-signoff-8, ``signoff run --only clocks,levels,goals,power,ir``
+ran again on the same database (top-signoff-9b).

@@ -18,7 +18,7 @@ the outer edges and the power-only channels (yellow) between the columns.
 In the spine are the ring stops (red), the merge stops (magenta) and the
 deal stages (green) of each column, the register block, input stage and
 resets in the west column (cyan) and the output stage (orange) at the east
-end. The routed top of this commit (top-eco-10) is in
+end. The routed top of this commit (top-eco-11) is in
 runs/bvh_top_routed.png, and the routed partition (partition-route-9) in
 runs/bvh_partition_routed.png.
 
@@ -33,15 +33,15 @@ both resets are low, runs/reset_overlap.rst).
 The partition is routed at the 53% outline of the specification (162.216 x
 118.8 um) as partition-route-9, and partition-signoff-8 gives SIGNOFF OPEN
 with 27 checks passed and only the clock slew at TT open. The top of this
-commit is routed on that partition at 744.660 x 298.08 um (top-route-10,
-with the Vt swaps of top-eco-10 on its routed database). top-signoff-8
-gives SIGNOFF FAIL with 24 checks passed. Setup, hold, slew, IR drop, DRC,
-LVS and the outline goal pass, the clock slew at TT misses on one flop
-(71.7 ps against 60), and size and levels stay open. The run also marked
-electrical and goals as failed only because their rows were still in
-`signoff/pending` with nothing failing under them, and this commit removes
-those rows. Flat timing across both levels meets setup and hold and misses
-the clock insertion delay and skew across the hierarchy.
+commit is routed on that partition at 744.660 x 298.08 um (top-route-11,
+with the Vt swaps of top-eco-11 on its routed database). top-signoff-9
+gives SIGNOFF FAIL with 26 checks passed. Setup, hold, slew, clock slew,
+IR drop, DRC, LVS and the outline goal pass, and size and levels stay
+open. Its clocks check failed only on the pending row of the clock slew
+miss that this layout mends, and with the row removed `signoff run --only
+clocks` passed on the same database (top-signoff-9b). Flat timing across
+both levels meets setup and hold and misses the clock insertion delay and
+skew across the hierarchy.
 
 Releases 1.0 (commit 52f960d) and 1.1 (commit 1f5fbd8, runs/release.rst)
 were rebuilt from clean clones at the partition's freeze outline, and
@@ -52,21 +52,21 @@ neither is signed off. The figures below name the run that gave them.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 2,048-primitive batch, first input beat to last output beat | at most 3,000 cycles | 2,419 (random keys), 2,770 (deepest crossing chain), at three node credits | testbench `+test=workload`, `+test=deep` in `signoff run --only bench` (this commit) |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +31.9 ps; top +31.3 ps (m_axis_tready into u_output), met in every mode and corner; flat +13.2 ps at SS | partition-signoff-8; top-signoff-8; `make flat-timing` on top-eco-10 with partition-route-9 |
-| Hold at SS and FF | slack at least 0 | partition +0.06 ps at FF; top +8.2 ps at FF, met in every mode and corner; flat +20.4 ps at SS, +0.1 ps at FF | partition-signoff-8; top-signoff-8; `make flat-timing` on top-eco-10 |
-| Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 310.5 ps; top 313.4 ps after the Vt swaps of top-eco-10 (351.0 ps on 8 deal-bus drivers before them, top-signoff-7) | partition-signoff-8; top-signoff-8 |
-| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` on partition-route-9 and top-eco-10 |
-| RVT share of standard cells, each level | at least 30% | partition 91.1% (28,697 of 31,497 cells), top 96.8% (51,380 of 53,049 cells), routed | `make check-cells` on partition-route-9 and top-eco-10 |
-| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 859.8 ps, ctrl_clk up to 767.0 ps (SS, flat): **missed** | `make flat-timing` on top-eco-10 with partition-route-9 |
-| Clock skew across the hierarchy | at most 100 ps | core_clk 104.4 ps (755.4 to 859.8 ps), ctrl_clk 7.2 ps (SS, flat): **missed** | `make flat-timing` on top-eco-10 with partition-route-9 |
-| Clock slew at TT (specification's limits) | at most 60 ps | partition 104.9 ps on 480 of 9,259 flops: **missed**; top 71.7 ps on 1 of 17,085 clock pins: **missed** | partition-signoff-8; top-signoff-8 |
-| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels, with the scan ports untimed for setup in func; the plain hand-off SDC read back in OpenSTA matched the sign-off slacks within 0.001 ps on both levels of release 1.0 | partition-signoff-8, top-signoff-8; `make views-check` in release 1.0 |
-| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 162.216 x 118.8 um, 19,271 um2; top 744.660 x 298.08 um (2.50 to 1), 221,968 um2; both met | partition-signoff-8, top-signoff-8 |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | slack at least 0 after routing | partition +31.9 ps; top +25.9 ps (m_axis_tready into u_output), met in every mode and corner; flat +7.1 ps at SS | partition-signoff-8; top-signoff-9; `make flat-timing` on top-eco-11 with partition-route-9 |
+| Hold at SS and FF | slack at least 0 | partition +0.06 ps at FF; top +6.8 ps at FF, met in every mode and corner; flat +20.4 ps at SS, +0.1 ps at FF | partition-signoff-8; top-signoff-9; `make flat-timing` on top-eco-11 |
+| Slew at SS (320 ps in the sign-off limits) | at most 320 ps | partition 310.5 ps; top 310.8 ps after the Vt swaps of top-eco-11 | partition-signoff-8; top-signoff-9 |
+| No SLVT instance at any level | none | none: 0 SLVT cells in the routed partition and top | `make check-cells` on partition-route-9 and top-eco-11 |
+| RVT share of standard cells, each level | at least 30% | partition 91.1% (28,697 of 31,497 cells), top 96.8% (50,987 of 52,664 cells), routed | `make check-cells` on partition-route-9 and top-eco-11 |
+| Clock insertion delay across the hierarchy | at most 595 ps | core_clk up to 846.1 ps, ctrl_clk up to 751.5 ps (SS, flat): **missed** | `make flat-timing` on top-eco-11 with partition-route-9 |
+| Clock skew across the hierarchy | at most 100 ps | core_clk 107.6 ps (738.5 to 846.1 ps), ctrl_clk 7.0 ps (SS, flat): **missed** | `make flat-timing` on top-eco-11 with partition-route-9 |
+| Clock slew at TT (specification's limits) | at most 60 ps | partition 104.9 ps on 480 of 9,259 flops: **missed**; top 29.8 ps, met | partition-signoff-8; top-signoff-9 |
+| Port budgets (s_axis 500 ps, m_axis 625 ps, s_axil 1.1 ns) | as stated | met at both levels, with the scan ports untimed for setup in func; the plain hand-off SDC read back in OpenSTA matched the sign-off slacks within 0.001 ps on both levels of release 1.0 | partition-signoff-8, top-signoff-9; `make views-check` in release 1.0 |
+| Outline (die_area_um2 goals: partition 19,500, top 224,000) | about 2.5 to 1 | partition 162.216 x 118.8 um, 19,271 um2; top 744.660 x 298.08 um (2.50 to 1), 221,968 um2; both met | partition-signoff-8, top-signoff-9 |
 | Partition utilization | 53% at start | 52.8% at floorplan in the 53% outline, held to 52 to 54% by `scripts/check_floorplan.tcl`; 47.8% in the freeze outline of release 1.1 | partition-route-8 |
-| Channels between partitions | at most 12 um | 11.880 um | top-route-10 floorplan |
+| Channels between partitions | at most 12 um | 11.880 um | top-route-11 floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
 | Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.81%, VSS 0.97% | partition-signoff-8; top-signoff-8 |
-| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Routed, without fill and taps: partition 31,497, top 53,049 of its own, block 8 x 31,497 + 53,049 = 305,025: **about 47% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-eco-10 |
+| Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Routed, without fill and taps: partition 31,497, top 52,664 of its own, block 8 x 31,497 + 52,664 = 304,640: **about 46% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-eco-11 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
 The memory views of the kit are typical-only, so every figure on a path into
@@ -140,8 +140,8 @@ check-cells flat-timing`, and `make checks-bad` runs each on a spoiled input,
 where it must fail. On this commit's RTL the four-state run passed 3,668
 checks, the scan shift passed on the partition's 4 chains
 (partition-route-9) and on all 43 chains of the routed top (91,157 flops,
-top-eco-10), and check-cells passed on both routed levels. Flat timing on
-top-eco-10 with partition-route-9 passes setup and hold at SS and FF and
+top-eco-11), and check-cells passed on both routed levels. Flat timing on
+top-eco-11 with partition-route-9 passes setup and hold at SS and FF and
 fails on the clock insertion delay and skew (Targets above).
 
 ## Open items
@@ -153,15 +153,11 @@ See `signoff/pending` and the run records in runs/. In short:
   partition-signoff-8). Four ways of giving the delta-register flops short
   clock nets failed to route in the loader patch, and larger gates stalled
   in the ECO's detailed route (runs/partition_route.rst, runs/eco.rst),
-* the top misses the clock slew at TT on one flop of merge stop 1 (71.7 ps
-  against 60), which the tree builder hung on an upper tree net. Moving it
-  to a leaf buffer needs a detailed route on the routed top, which was not
-  run (runs/top_closure.rst),
 * the top's size: 37,424 synthesized cells against the size check's
-  24,000, and the block as placed about 47% over the plan (Cells row
+  24,000, and the block as placed about 46% over the plan (Cells row
   above),
-* clock insertion and skew across the hierarchy: 859.8 ps and 104.4 ps
-  against 595 ps and 100 ps (flat timing, top-eco-10). A trial with the
+* clock insertion and skew across the hierarchy: 846.1 ps and 107.6 ps
+  against 595 ps and 100 ps (flat timing, top-eco-11). A trial with the
   trunk's wide-wire rule on M6 and M7 kept through detailed routing routed
   clean and took about 100 ps off every register (758.0 ps), but its skew
   grew to 117.4 ps, since the register roots were aimed by the old trunk's
@@ -170,9 +166,10 @@ See `signoff/pending` and the run records in runs/. In short:
   the chain: `make top-eco` (driver resize for the u_merge_2 slew of
   release 1.0, last run at commit 3352c7d on top-route-6, runs/eco.rst) and
   `make partition-eco-gates` (clock gate sizes, last run at commit ecc384a
-  on partition-route-7). The slew misses of this layout are mended by the
-  Vt swaps of top-eco-10 (`flow/bvh_top/vt_swap.tcl`), which are in the
-  chain,
-* a top sign-off run takes about 80 minutes at 8 jobs and the full top
+  on partition-route-7). The slew misses of this layout, and the setup
+  margin that flat timing needs on the m_axis_tready paths, are mended by
+  the Vt swaps of top-eco-11 (`flow/bvh_top/vt_swap.tcl`), which are in
+  the chain,
+* a top sign-off run takes about 90 minutes at 8 jobs and the full top
   scan shift simulation about 25 minutes. The top's detailed route took
-  74 minutes in top-route-10.
+  77 minutes in top-route-11.
