@@ -434,7 +434,7 @@ with each partition drawing its whole power.
 
 Added up, the worst drops of the two levels come to at most 1.0% on VDD and
 1.3% on VSS. On this commit's layout the partition reads 0.32% and 0.33%
-(partition-signoff-8) and the top 0.81% and 0.97% (top-signoff-8), 1.1% and
+(partition-signoff-8) and the top 0.81% and 0.97% (top-signoff-9b), 1.1% and
 1.3% added up.
 
 Power is taken at TT in func with ``core_clk`` at 1.25 ns and ``ctrl_clk``
@@ -461,7 +461,7 @@ from a simulation without cell delays, so glitch power is left out.
 
 At 0.7 V the block draws about 340 mA (top-signoff-3). On this commit's
 layout the totals are 27.47 mW for a partition (partition-signoff-8) and
-241.1 mW for the block (top-signoff-8), which were not broken down.
+241.0 mW for the block (top-signoff-9b), which were not broken down.
 
 Scan and test
 -------------

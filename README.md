@@ -65,7 +65,7 @@ neither is signed off. The figures below name the run that gave them.
 | Partition utilization | 53% at start | 52.8% at floorplan in the 53% outline, held to 52 to 54% by `scripts/check_floorplan.tcl`; 47.8% in the freeze outline of release 1.1 | partition-route-8 |
 | Channels between partitions | at most 12 um | 11.880 um | top-route-11 floorplan |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by `scripts/check_floorplan.tcl` | partition-ci |
-| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.81%, VSS 0.97% | partition-signoff-8; top-signoff-8 |
+| Static IR drop | 0.5% partition, 1.5% top | partition passes the ir check; top VDD 0.81%, VSS 0.97% | partition-signoff-8; top-signoff-9b |
 | Cells (plan: partition 24,000, top 16,000, block about 208,000 as placed) | the size check allows 1.5 times the plan, 36,000 and 24,000 synthesized | synthesized: partition 27,332 (passes), top 37,424, buffers and ties aside, 39,699 in all: **missed**, listed in `signoff/pending`. Routed, without fill and taps: partition 31,497, top 52,664 of its own, block 8 x 31,497 + 52,664 = 304,640: **about 46% over the plan** | `signoff run --only size` on commit 183d504; `make check-cells` on partition-route-9 and top-eco-11 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 
@@ -91,8 +91,8 @@ The test command that CI runs is `make ci`. It runs:
   without one memory, where it must fail),
 * `signoff run --early` on the placed partition and on the top's netlist.
 
-A rehearsal on a clean clone with an empty HOME (commit b52f884) passed all
-twelve steps in 18 minutes, most of it the two levels' function runs. The top's mutants pass
+A rehearsal on a clean clone with an empty HOME (commit 5df93af) passed all
+twelve steps in 23 minutes, most of it the two levels' function runs. The top's mutants pass
 at 27 of 30.
 
 Other targets: `make sim` (all testbench runs in Verilator), `make model`,
